@@ -1,0 +1,15 @@
+module amo_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clock),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule
