@@ -1,0 +1,126 @@
+==============================
+Lyttelton-AMO design review
+==============================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and who worked concrete cases through it step by step. Each fix below is in the
+Lyttelton-AMO specification. The last column names the run that covers each
+finding. The results of those runs are reported by the runs themselves and are
+not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An update whose read is sampled on or before the edge at which an
+       earlier update to the same word is written reads the old word and ends
+       one short.
+     - critical
+     - S2 selects among the read data, the S2 result, the word in S3 and the
+       word written at the read edge, with address compares in S1. The macro
+       wrapper reads the old word on a same-edge write.
+     - testbench runs test=opcodes and test=review (distances 1 to 4, each
+       opcode)
+   * - 2
+     - Under a full hit stream a second fill to one bank overwrote the first
+       before it was written, leaving a line busy forever.
+     - critical
+     - S0 inserts two bubbles when a fill lands, the fill is written when they
+       reach S3, and a per-bank fill credit returns after the second write.
+     - testbench run test=review (back-to-back fills to one bank under a full
+       hit stream)
+   * - 3
+     - After a core reset a new miss reused the tag of a read still
+       outstanding, and the stale response was installed as the new line.
+     - critical
+     - ``mem_req_tag`` carries an epoch bit that toggles at each core-reset
+       release, and old-epoch responses are discarded and counted.
+     - testbench run test=resets
+   * - 4
+     - A miss evicted a line as clean while updates to it were still in the
+       pipeline, losing them.
+     - high
+     - The dirty bit is set when an update or replay leaves S0.
+     - testbench runs test=review and test=misses (final memory after flush)
+   * - 5
+     - A re-miss to the address of a victim queued its read ahead of the victim
+       writeback, and memory returned stale data.
+     - high
+     - The writeback request is queued in the cycle the victim is chosen, ahead
+       of the new read, and sent once the buffer is full.
+     - testbench runs test=review and test=misses (host-memory model checks
+       each read against earlier writes)
+   * - 6
+     - The AXI4-Lite port had no clock or phase at the boundary, so a master on
+       the wrong phase after a register reset lost or repeated transfers.
+     - high
+     - Registered output ``reg_clk_phase`` with a 500 ps budget.
+     - testbench runs test=review (register resets released at both parities)
+       and test=axi
+   * - 7
+     - With ``cpl_ready`` low, slots were freed when queued, so finished
+       packets overflowed the completion queue.
+     - high
+     - A slot is freed only when its completion is accepted, and a 16-entry
+       queue takes one slot per cycle, lowest first.
+     - testbench run test=backpressure
+   * - 8
+     - Holding one flit until all four elements were taken gave 0.61 flit per
+       cycle for uniformly scattered hits.
+     - high
+     - A dispatch window of four flits, oldest flit first per bank, flits
+       leaving in order.
+     - testbench runs test=workload and test=scattered
+   * - 9
+     - A 120 x 90 um bank could not hold the design at 52%, as flip-flops and
+       macros alone took 38% of it.
+     - high
+     - First estimate 13,000 um2 (160 x 80 um), set from the first synthesis,
+       and a die about 680 um wide.
+     - first synthesis of the bank, and utilization after placement (floorplan
+       check, project script)
+   * - 10
+     - At 85 ps of boundary skew, hold repair on the 5,300 top-to-bank bits
+       would need about 26,000 buffers, far above the hold-buffer cap.
+     - high
+     - Boundary registers get a 25 ps skew budget at both corners, and the top
+       clock tree is balanced to the latency of the bank views.
+     - flat timing across the hierarchy (project script), boundary skew and
+       hold-buffer area at sign-off
+   * - 11
+     - With the credit registered on both sides the round trip was five cycles,
+       so a run to one bank at depth 4 drained at 0.8 per cycle.
+     - medium
+     - The credit is registered only in the bank and used in the cycle it
+       arrives, a four-cycle round trip, and the smallest depth is stated.
+     - testbench run test=one_bank, at the chosen QUEUE_DEPTH only
+   * - 12
+     - Registering the fill broadcast and writeback beats on both sides put
+       about 12,100 flip-flops in a 17,000-cell top.
+     - medium
+     - The fill broadcast is registered only in the fill stage and the bank,
+       the writeback beats only in the bank.
+     - first synthesis of the top (cell and flip-flop count)
+   * - 13
+     - A flush requested in mid-packet hung, because the ingress stopped before
+       the packet's last flit.
+     - low
+     - The ingress stops at the next header.
+     - testbench runs test=review and test=misses (flush in mid-packet and
+       during outstanding misses)
+   * - 14
+     - Registering the scan ports of the bank put a scan-replaced register in
+       the path of the scan enable.
+     - low
+     - Scan ports are not registered.
+     - scan shift simulation through all chains (project script)
+
+Finding 11 is covered only at the chosen depth. The testbench does not override
+parameters, so the one-bank figure at the smallest depth (4) needs a build with
+QUEUE_DEPTH set to 4, which has not been made.

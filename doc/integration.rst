@@ -1,0 +1,117 @@
+================================
+Lyttelton-AMO integration notes
+================================
+
+Lyttelton-AMO is delivered as one hard block, ``lyttelton_amo``, that contains
+eight instances of the hardened partition ``amo_bank``. The chip sees only the
+top level. Its ports, formats and register map are defined in the Lyttelton-AMO
+interface, and its budgets in the Lyttelton-AMO specification, section Port
+timing budgets.
+
+Hand-off views
+--------------
+
+Both revisions are delivered. The engineering sample (``base``) is the routed
+design as built. The production stepping (``prod``) is the same database after
+the hold and transition ECO, with a list of the cells that the ECO added,
+resized or moved and the timing figures before and after it. None of these
+views has been built yet, so the table is the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Level
+     - Views
+     - Use
+   * - ``amo_bank``
+     - GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF, SDC for ``func``
+       and ``shift``
+     - building and timing the top, and completing a flat netlist of the
+       block
+   * - ``lyttelton_amo``
+     - GDS, LEF, Liberty (slow, fast, typical), netlist, SPEF, SDC for ``func``
+       and ``shift``
+     - chip floorplan, timing and physical verification
+
+The top netlist instantiates the bank by name, so a flat netlist for the chip
+needs the bank netlist as well. Timing figures through the data macros rest on
+a typical-only Liberty model and are estimates.
+
+Clocks and resets
+-----------------
+
+Only ``core_clk`` (1.0 GHz, 10 ns in shift mode) enters the block. The 500 MHz
+register clock is made inside by gating ``core_clk``, and no chip clock should
+be brought to the AXI4-Lite port. ``core_rst_n`` and ``reg_rst_n`` are
+asynchronous, active low, and synchronized inside, each in its domain. Each
+must be held low for at least 16 ``core_clk`` cycles. A power-on reset asserts
+both together, which also clears the memory-request epoch. Either can then be
+used alone, as described in the Lyttelton-AMO interface, section Clocks and
+resets.
+
+AXI4-Lite master
+----------------
+
+The AXI4-Lite port is timed on ``reg_clk``, which is not a port. The master
+must run on ``core_clk`` and use ``reg_clk_phase`` as its clock enable. It
+drives new values and samples the block outputs only at a ``core_clk`` edge
+that ends a cycle in which ``reg_clk_phase`` is high. ``reg_clk_phase`` is a
+registered output with a 500 ps budget. Its phase restarts at each register
+reset, so a master must not count cycles from an earlier phase. Each AXI signal
+has 1.0 ns of the 2.0 ns ``reg_clk`` period outside the block.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Plan
+   * - Ports
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, not
+       registered
+   * - Chains
+     - 16, each through four bank chains and part of the top
+   * - Length
+     - about 4,200 flip-flops per chain (planned)
+   * - Shift clock
+     - ``core_clk`` at 100 MHz with ``scan_mode`` high, all clock gates open
+   * - Crossings
+     - a lockup latch wherever a chain leaves a bank
+   * - Functional mode
+     - ``scan_en`` and ``scan_mode`` tied low
+
+The chains are stitched after synthesis. Their order and lengths will be
+written out with the netlist once they exist.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M7. The
+top grid uses M6 and M7 straps over the whole die, and the grid of each bank
+uses M1 and M2 rails and M4 and M5 straps. The block routes signals up to M7,
+so chip routing over it starts at M8.
+
+The static IR-drop budget of the block of 3% per rail is measured from its M7
+pins, 2% in the top and 1% inside each bank. Drop in the chip grid comes on top
+of it. The macro power used in the analysis is 4 mW for each of the 32
+``fakeregfile_128x64`` and 3 mW for each of the 8 ``fakeregfile_64x64``, 152 mW
+in all.
+
+Host memory
+-----------
+
+The block sends line reads and line writebacks and relies on the host memory
+to:
+
+* order a read after all earlier accepted writes to the same line,
+* return exactly one response for each read and none for a write, in any order,
+* return each response before the core reset has been released twice after the
+  request, since the epoch that marks stale responses is one bit.
+
+Responses that arrive while the core reset is asserted are not accepted and
+must be held. After the release they are discarded as belonging to the old
+epoch.
