@@ -3,18 +3,65 @@
   "files": [
     "rtl/amo_pkg.sv",
     "rtl/amo_clock_gate.sv",
+    "rtl/amo_sram_128x64.sv",
+    "rtl/amo_sram_64x64.sv",
+    "rtl/amo_bank_fill.sv",
+    "rtl/amo_bank_issue.sv",
+    "rtl/amo_bank_memreq.sv",
+    "rtl/amo_bank_pending.sv",
+    "rtl/amo_bank_pipe.sv",
+    "rtl/amo_bank_queue.sv",
+    "rtl/amo_bank_tags.sv",
+    "rtl/amo_bank_writeback.sv",
     "rtl/amo_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "ctrl_rst_n", "active": "low", "sync": true},
-  "bench": {"top": "amo_tb", "files": ["rtl/amo_sync.sv", "rtl/lyttelton_amo.sv", "tb/amo_tb.sv"], "inc": [], "data": [],
-            "seconds": 40, "instance": "dut.u_bank0", "plusargs": ["+test=workload"]},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "ctrl_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "amo_tb",
+    "files": [
+      "rtl/amo_sync.sv",
+      "rtl/lyttelton_amo.sv",
+      "tb/amo_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/amo_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/amo_bank/config.mk", "sdc": ["flow/amo_bank/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/amo_bank/config.mk",
+    "sdc": [
+      "flow/amo_bank/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
