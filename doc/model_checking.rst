@@ -6,8 +6,8 @@ in ``model/``. ``bank_memory.m`` follows the messages between one bank and host
 memory. ``bank_pipeline.m`` follows the bank pipeline cycle by cycle. Both are
 explored exhaustively by rumur at the smallest size at which requests collide.
 The models were written from the Lyttelton-AMO specification (sections Bank and
-Top level) before the bank RTL, and the rules they needed are listed under
-Decisions below.
+Top level) at the same time as the bank RTL, not before it, and the rules they
+needed are listed under Decisions below.
 
 Running the models
 ------------------

@@ -2,9 +2,15 @@ include = "signoff/amo_bank.limits.toml"
 design = "designs/amo_bank.json"
 
 [files]
-synth = "build/amo_bank/results/asap7/amo_bank/base/1_synth.v"
+synth = "build/amo_bank/results/asap7/amo_bank/base/1_2_yosys.v"
 odb = "build/amo_bank/results/asap7/amo_bank/base/6_final.odb"
 gds = "build/amo_bank/results/asap7/amo_bank/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches eight chains by location after synthesis"
 
 [[macro]]
 name = "fakeregfile_128x64"
