@@ -11,8 +11,9 @@ package amo_pkg;
   localparam int TAG_BITS = 51;
   localparam int LINE_ADDR_BITS = 58;
 
-  // bank input queue depth, set from the first synthesis
-  localparam int QUEUE_DEPTH = 8;
+  // bank input queue depth: the smallest that covers the four-cycle credit
+  // round trip, and the nearest to the planned bank size
+  localparam int QUEUE_DEPTH = 4;
 
   // header opcodes
   localparam logic [1:0] OP_ADD = 2'd0;
