@@ -1,0 +1,90 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME ?= /opt/orfs/flow
+BANK_THREADS ?= 8
+BANK_WORK := $(CURDIR)/build/amo_bank
+BANK_RESULTS := $(BANK_WORK)/results/asap7/amo_bank/base
+BANK_STAMPS := $(BANK_WORK)/stamps
+
+# the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 and DFFLQx4 have no scan twin
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+BANK_CONFIG ?= $(CURDIR)/flow/amo_bank/config.mk
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BANK_CONFIG) \
+  WORK_HOME=$(BANK_WORK) FLOW_VARIANT=base NUM_CORES=$(BANK_THREADS) \
+  DONT_USE_CELLS="$(BANK_DONT_USE)" $(BANK_ORFS_ARGS)
+
+BANK_RTL = rtl/amo_pkg.sv rtl/amo_clock_gate.sv $(sort $(wildcard rtl/amo_sram_*.sv rtl/amo_bank_*.sv)) rtl/amo_bank.sv
+BANK_LIBRARY = flow/lib/clock.tcl flow/lib/pins.tcl flow/lib/report.tcl flow/lib/scan.tcl
+BANK_COMMON = flow/amo_bank/config.mk flow/amo_bank/func.sdc flow/amo_bank/setup.tcl $(BANK_LIBRARY)
+
+# run a stage only when the content of its inputs, or its command, has changed since its last run
+# $(1) stage, $(2) input files, $(3) command
+define stage
+	@mkdir -p $(BANK_STAMPS)
+	@hash=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(BANK_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BANK_STAMPS)/$(1); \
+	  $(3); \
+	  echo "$$hash" > $(BANK_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-final bank-views
+bank-synth:
+	$(call stage,synth,$(BANK_RTL) flow/amo_bank/config.mk flow/amo_bank/synth.mk flow/amo_bank/func.sdc,$(BANK_ORFS) clean_synth && $(BANK_ORFS) synth)
+
+bank-floorplan: bank-synth
+	$(call stage,floorplan,$(BANK_STAMPS)/synth $(BANK_COMMON) flow/amo_bank/floorplan.mk flow/amo_bank/floorplan.tcl flow/amo_bank/pdn.tcl,$(BANK_ORFS) do-floorplan)
+
+bank-global-place: bank-floorplan
+	$(call stage,global-place,$(BANK_STAMPS)/floorplan $(BANK_COMMON) flow/amo_bank/place.mk flow/amo_bank/scan.tcl,$(BANK_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+bank-place: bank-global-place
+	$(call stage,place,$(BANK_STAMPS)/global-place $(BANK_COMMON) flow/amo_bank/place.mk flow/amo_bank/legalize.tcl flow/amo_bank/repair.tcl,$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+bank-cts: bank-place
+	$(call stage,cts,$(BANK_STAMPS)/place $(BANK_COMMON) flow/amo_bank/clock.mk flow/amo_bank/clock.tcl flow/amo_bank/clock_repair.tcl,$(BANK_ORFS) do-cts)
+
+bank-route: bank-cts
+	$(call stage,route,$(BANK_STAMPS)/cts $(BANK_COMMON),$(BANK_ORFS) do-route)
+
+bank-final: bank-route
+	$(call stage,final,$(BANK_STAMPS)/route $(BANK_COMMON),$(BANK_ORFS) do-finish)
+
+# one session a corner, since several corners loaded together give every view the slow clock-to-output
+bank-views: bank-final
+	$(call stage,views,$(BANK_STAMPS)/final $(BANK_COMMON) flow/amo_bank/views.tcl,\
+	  for corner in slow fast typ; do \
+	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/amo_bank/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner; \
+	  done)
+
+# top level
+-include flow/lyttelton_amo/top.mk
+
+# checks
+.PHONY: check-floorplan ci signoff
+check-floorplan: bank-global-place
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(BANK_RESULTS)/3_3_place_gp.odb
+
+ci:
+	flow/ci_bank_place.sh
+	signoff run signoff/amo_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb
+
+# an openroad script in the bank's flow environment, by default with the signoff modes' case analysis
+RUN_SCAN_FREE ?= 0
+.PHONY: bank-run
+bank-run:
+	$(BANK_ORFS) run RUN_SCRIPT=$(RUN_SCRIPT) RUN_LOG_NAME_STEM=$(RUN_LOG) FLOW_SCAN_FREE=$(RUN_SCAN_FREE)
+
+signoff: bank-views $(if $(wildcard flow/lyttelton_amo/top.mk),top-final)
+	signoff run signoff/amo_bank.toml
+	$(if $(wildcard flow/lyttelton_amo/top.mk),signoff run signoff/lyttelton_amo.toml)

@@ -1,0 +1,9 @@
+export DIE_AREA = 0 0 163.134 82.89
+export CORE_AREA = 1.08 1.08 162.054 81.81
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,6 @@
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/repair.tcl

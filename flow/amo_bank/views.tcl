@@ -1,0 +1,27 @@
+set corner $::env(VIEW_CORNER)
+set libraries [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typ TC_NLDM_LIB_FILES} $corner]
+foreach library $::env($libraries) {
+  read_liberty $library
+}
+if {$corner eq "typ"} {
+  foreach library $::env(ADDITIONAL_LIBS) {
+    read_liberty $library
+  }
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# the views carry no driver, since write_timing_model would add its delay to every arc
+set ::env(VIEWS_WITHOUT_DRIVER) 1
+set ::env(FLOW_SCAN_FREE) 0
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_DIR)/func.sdc
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set views [file join $::env(PROJECT_DIR) build amo_bank views]
+file mkdir $views
+write_timing_model -library_name amo_bank_$corner -cell_name amo_bank [file join $views amo_bank_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $::env(RESULTS_DIR) amo_bank.lef]
+}

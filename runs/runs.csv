@@ -1,0 +1,11 @@
+run,date,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells,utilization_pct,commit,note
+bank-synth-1,2026-12-20,amo_bank,synthesis,,,,,,6031.6,33396,,9e7e458,QUEUE_DEPTH 8; 8597 flops; area with macros; flow files uncommitted
+bank-synth-2,2026-12-20,amo_bank,synthesis,,,,,,5840.8,32009,,9e7e458,QUEUE_DEPTH 4 in a scratch copy; 8082 flops; 347 cells per queue entry
+bank-pdn-m4,2026-12-20,amo_bank,floorplan,,,,,,,,,9e7e458,failed: PDN-0179 with M4 core straps; straps left out
+bank-place-1,2026-12-20,amo_bank,detailed placement,,,,,,,,,9e7e458,failed: DPL-0033 on end caps under the channel keep-outs
+bank-place-2,2026-12-20,amo_bank,placement,-0.141,-49.69,,,,5555.0,35581,51.5,9e7e458,QUEUE_DEPTH 8; core 164.70 x 82.35; no setup repair after placement
+bank-ci-checks,2026-12-20,amo_bank,global placement,,,,,,,,51.4,9e7e458,placement checks passed on bank-place-2 and failed once on each bad input in tests/cases
+bank-place-3,2026-12-20,amo_bank,placement,-0.008,-0.04,,,,5410.9,35149,52.6,078536b,QUEUE_DEPTH 4; core 160.974 x 80.73; setup repair after placement; ideal clock
+bank-place-4,2026-12-20,amo_bank,placement,-0.011,-0.31,,,,5319.6,33159,51.9,078536b,uncommitted bank RTL edits; scan outputs buffered; worst paths start at elem_set
+bank-place-5,2026-12-20,amo_bank,placement,-0.005,-0.01,,,,5302.4,32702,51.7,078536b,uncommitted bank RTL edits; 31094 cells at synthesis; ideal clock
+bank-cts-1,2026-12-20,amo_bank,clock tree,-0.048,,-0.050,,,,,,078536b,failed: RSZ-0060 after 7395 hold buffers; hold at the data macros' wdata_in
