@@ -76,8 +76,22 @@ check-floorplan: bank-global-place
 	  CHECK_ODB=$(BANK_RESULTS)/3_3_place_gp.odb
 
 ci:
-	flow/ci_bank_place.sh
-	signoff run signoff/amo_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb
+	tests/ci.sh
+
+# the top synthesized with the bank as a black box made from its RTL's port list, for
+# the early constraint checks in CI, where no bank views exist
+.PHONY: top-synth-ci
+top-synth-ci:
+	mkdir -p build/lyttelton_amo_ci
+	sed -n '1,/^);/p' rtl/amo_bank.sv > build/lyttelton_amo_ci/amo_bank_ports.sv
+	echo endmodule >> build/lyttelton_amo_ci/amo_bank_ports.sv
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/lyttelton_amo/config.mk \
+	  WORK_HOME=$(CURDIR)/build/lyttelton_amo_ci FLOW_VARIANT=base NUM_CORES=4 \
+	  DONT_USE_CELLS="$(BANK_DONT_USE)" \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(filter-out rtl/amo_bank%,$(TOP_RTL)) build/lyttelton_amo_ci/amo_bank_ports.sv)" \
+	  SYNTH_BLACKBOXES=amo_bank ADDITIONAL_LEFS= ADDITIONAL_LIBS= \
+	  $(CURDIR)/build/lyttelton_amo_ci/results/asap7/lyttelton_amo/base/1_2_yosys.v
 
 # an openroad script in the bank's flow environment, by default with the signoff modes' case analysis
 RUN_SCAN_FREE ?= 0

@@ -18,23 +18,27 @@ module amo_completion_queue
 );
 
   logic [SLOTS-1:0][3:0] queue;
-  logic [3:0] read_pointer;
-  logic [3:0] write_pointer;
-  logic [4:0] count;
+  logic [4:0] read_pointer;
+  logic [4:0] write_pointer;
 
   logic out_valid;
   logic [3:0] out_slot;
   logic out_error;
-  logic out_free;
   logic push_any;
   logic [3:0] push_slot;
   logic [15:0] push_id;
   logic push_error;
   logic [3:0] head_slot;
   logic queue_empty;
-  logic pop;
-  logic bypass;
-  logic write;
+  logic take;
+
+  logic [4:0] taken_read_pointer;
+  logic [4:0] taken_write_pointer;
+  logic taken_valid;
+  logic taken_error;
+  logic [3:0] taken_slot;
+  logic [15:0] taken_id;
+  logic [4:0] held_write_pointer;
 
   always_comb begin
     push_any = 1'b0;
@@ -51,44 +55,56 @@ module amo_completion_queue
     end
   end
 
-  assign head_slot = queue[read_pointer];
-  assign queue_empty = count == 5'd0;
-  assign out_free = ~out_valid | cpl_ready;
-  assign pop = out_free & ~queue_empty;
-  assign bypass = out_free & queue_empty & push_any;
-  assign write = push_any & ~bypass;
+  // pointers carry a wrap bit, so no count sits behind cpl_ready
+  assign head_slot = queue[read_pointer[3:0]];
+  assign queue_empty = read_pointer == write_pointer;
+
+  // next state with the output taken and with it held
+  // cpl_ready arrives late, so it only picks between the two as the last gate before the registers
+  always_comb begin
+    if (queue_empty) begin
+      taken_read_pointer = read_pointer;
+      taken_write_pointer = write_pointer;
+      taken_valid = push_any;
+      taken_error = push_error;
+      taken_slot = push_slot;
+      taken_id = push_id;
+    end else begin
+      taken_read_pointer = read_pointer + 5'd1;
+      taken_write_pointer = write_pointer + 5'(push_any);
+      taken_valid = 1'b1;
+      taken_error = slot_error[head_slot];
+      taken_slot = head_slot;
+      taken_id = slot_id[head_slot];
+    end
+  end
+
+  assign held_write_pointer = write_pointer + 5'(push_any);
+  assign take = cpl_ready | ~out_valid;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       read_pointer <= '0;
       write_pointer <= '0;
-      count <= '0;
       out_valid <= 1'b0;
       out_error <= 1'b0;
+    end else if (take) begin
+      read_pointer <= taken_read_pointer;
+      write_pointer <= taken_write_pointer;
+      out_valid <= taken_valid;
+      out_error <= taken_error;
     end else begin
-      if (pop)
-        read_pointer <= read_pointer + 4'd1;
-      if (write)
-        write_pointer <= write_pointer + 4'd1;
-      count <= count + 5'(write) - 5'(pop);
-      if (out_free)
-        out_valid <= pop | bypass;
-      if (pop)
-        out_error <= slot_error[head_slot];
-      else if (bypass)
-        out_error <= push_error;
+      write_pointer <= held_write_pointer;
     end
   end
 
+  // a push that bypasses to the output also writes the free entry at the tail, which stays unused
   always_ff @(posedge clock) begin
-    if (write)
-      queue[write_pointer] <= push_slot;
-    if (pop) begin
-      out_slot <= head_slot;
-      cpl_id <= slot_id[head_slot];
-    end else if (bypass) begin
-      out_slot <= push_slot;
-      cpl_id <= push_id;
+    if (push_any)
+      queue[write_pointer[3:0]] <= push_slot;
+    if (take) begin
+      out_slot <= taken_slot;
+      cpl_id <= taken_id;
     end
   end
 

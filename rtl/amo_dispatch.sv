@@ -32,6 +32,7 @@ module amo_dispatch
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0][LANES-1:0] lane_pending;
   logic [ENTRIES-1:0][LANES-1:0][BANKS-1:0] entry_request;
   logic [ENTRIES-1:0][LANES-1:0][50:0] entry_tag;
   logic [ENTRIES-1:0][LANES-1:0][3:0] entry_set;
@@ -46,6 +47,7 @@ module amo_dispatch
   logic [2:0] count;
 
   logic [BANKS-1:0][CREDIT_BITS-1:0] credit_count;
+  logic [BANKS-1:0] credit_left;
   logic [BANKS-1:0][1:0] lane_pointer;
 
   logic [ENTRIES-1:0][1:0] age;
@@ -53,12 +55,12 @@ module amo_dispatch
   logic [BANKS-1:0][ENTRIES-1:0] entry_oldest;
   logic [BANKS-1:0][ENTRIES-1:0][LANES-1:0] lane_pick;
   logic [BANKS-1:0][ENTRIES-1:0][LANES-1:0] choose;
+  logic [BANKS-1:0] bank_choice;
+  logic [BANKS-1:0][1:0] chosen_lane;
   logic [BANKS-1:0] credit_ok;
-  logic [BANKS-1:0][ENTRIES-1:0][LANES-1:0] grant;
   logic [BANKS-1:0] bank_grant;
-  logic [BANKS-1:0][1:0] granted_lane;
+  logic [ENTRIES-1:0][LANES-1:0] lane_taken;
 
-  logic [ENTRIES-1:0][LANES-1:0][BANKS-1:0] request_left;
   logic [ENTRIES-1:0] entry_done;
   logic [ENTRIES-1:0] entry_leave;
   logic [2:0] leave_count;
@@ -74,7 +76,7 @@ module amo_dispatch
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_any[bank][entry] = 1'b0;
         for (int lane = 0; lane < LANES; lane++)
-          entry_any[bank][entry] = entry_any[bank][entry] | entry_request[entry][lane][bank];
+          entry_any[bank][entry] = entry_any[bank][entry] | (entry_request[entry][lane][bank] & lane_pending[entry][lane]);
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_oldest[bank][entry] = entry_any[bank][entry];
@@ -82,6 +84,7 @@ module amo_dispatch
           if (other != entry && entry_any[bank][other] && age[other] < age[entry])
             entry_oldest[bank][entry] = 1'b0;
       end
+      bank_choice[bank] = |entry_any[bank];
     end
   end
 
@@ -95,7 +98,7 @@ module amo_dispatch
         for (int step = 0; step < LANES; step++) begin
           logic [1:0] lane;
           lane = lane_pointer[bank] + 2'(step);
-          if (!found && entry_request[entry][lane][bank]) begin
+          if (!found && entry_request[entry][lane][bank] && lane_pending[entry][lane]) begin
             lane_pick[bank][entry][lane] = 1'b1;
             found = 1'b1;
           end
@@ -104,24 +107,36 @@ module amo_dispatch
     end
   end
 
-  // a credit returned in this cycle is usable at once
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      credit_ok[bank] = credit_count[bank] != '0 || credit_return[bank];
-      bank_grant[bank] = 1'b0;
-      granted_lane[bank] = '0;
+      chosen_lane[bank] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           choose[bank][entry][lane] = entry_oldest[bank][entry] & lane_pick[bank][entry][lane];
-          grant[bank][entry][lane] = choose[bank][entry][lane] & credit_ok[bank];
-          bank_grant[bank] = bank_grant[bank] | grant[bank][entry][lane];
-          granted_lane[bank] = granted_lane[bank] | (choose[bank][entry][lane] ? 2'(lane) : 2'd0);
+          chosen_lane[bank] = chosen_lane[bank] | (choose[bank][entry][lane] ? 2'(lane) : 2'd0);
         end
       end
     end
   end
 
-  // dispatch registers
+  // grant
+  // credit_return arrives late from the banks, so everything above is settled without it, and it gates only
+  // the grant, the lane's taken bit, the lane pointer and the credit count
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      credit_ok[bank] = credit_left[bank] | credit_return[bank];
+      bank_grant[bank] = bank_choice[bank] & credit_ok[bank];
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_taken[entry][lane] = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++)
+          lane_taken[entry][lane] = lane_taken[entry][lane] | (choose[bank][entry][lane] & credit_ok[bank]);
+      end
+    end
+  end
+
+  // element registers, lane first and then entry
   always_ff @(posedge clock) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [50:0] tag;
@@ -137,15 +152,29 @@ module amo_dispatch
       opcode = '0;
       slot = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic [50:0] lane_tag;
+        logic [3:0] lane_set;
+        logic [2:0] lane_word;
+        logic [63:0] lane_operand;
+        lane_tag = '0;
+        lane_set = '0;
+        lane_word = '0;
+        lane_operand = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-          if (choose[bank][entry][lane]) begin
-            tag = tag | entry_tag[entry][lane];
-            set = set | entry_set[entry][lane];
-            word = word | entry_word[entry][lane];
-            operand = operand | entry_operand[entry][lane];
-            opcode = opcode | entry_opcode[entry];
-            slot = slot | entry_slot[entry];
+          if (lane_pick[bank][entry][lane]) begin
+            lane_tag = lane_tag | entry_tag[entry][lane];
+            lane_set = lane_set | entry_set[entry][lane];
+            lane_word = lane_word | entry_word[entry][lane];
+            lane_operand = lane_operand | entry_operand[entry][lane];
           end
+        end
+        if (entry_oldest[bank][entry]) begin
+          tag = tag | lane_tag;
+          set = set | lane_set;
+          word = word | lane_word;
+          operand = operand | lane_operand;
+          opcode = opcode | entry_opcode[entry];
+          slot = slot | entry_slot[entry];
         end
       end
       dispatch_tag[bank] <= tag;
@@ -165,32 +194,30 @@ module amo_dispatch
   end
 
   // credits and lane pointers
+  // the count with and without the returned credit are formed apart, and credit_return picks one
   always_ff @(posedge clock) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (reset) begin
         credit_count[bank] <= CREDIT_BITS'(QUEUE_DEPTH);
+        credit_left[bank] <= 1'b1;
         lane_pointer[bank] <= '0;
       end else begin
-        credit_count[bank] <= credit_count[bank] - CREDIT_BITS'(bank_grant[bank]) + CREDIT_BITS'(credit_return[bank]);
+        logic [CREDIT_BITS-1:0] with_return;
+        logic [CREDIT_BITS-1:0] without_return;
+        with_return = credit_count[bank] + 1'b1 - CREDIT_BITS'(bank_choice[bank]);
+        without_return = credit_count[bank] - CREDIT_BITS'(bank_choice[bank] & credit_left[bank]);
+        credit_count[bank] <= credit_return[bank] ? with_return : without_return;
+        credit_left[bank] <= credit_return[bank] ? with_return != '0 : without_return != '0;
         if (bank_grant[bank])
-          lane_pointer[bank] <= granted_lane[bank] + 2'd1;
+          lane_pointer[bank] <= chosen_lane[bank] + 2'd1;
       end
     end
   end
 
-  // entries leave in order once every element is taken
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_done[entry] = entry_valid[entry];
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          request_left[entry][lane][bank] = entry_request[entry][lane][bank] & ~grant[bank][entry][lane];
-          if (request_left[entry][lane][bank])
-            entry_done[entry] = 1'b0;
-        end
-      end
-    end
-  end
+  // entries leave in order, in the cycle after their last element is taken
+  always_comb
+    for (int entry = 0; entry < ENTRIES; entry++)
+      entry_done[entry] = entry_valid[entry] & ~|lane_pending[entry];
 
   always_comb begin
     logic still;
@@ -219,7 +246,7 @@ module amo_dispatch
       tail <= '0;
       count <= '0;
       entry_valid <= '0;
-      entry_request <= '0;
+      lane_pending <= '0;
       last_dispatched <= '0;
     end else begin
       head <= head + leave_count[1:0];
@@ -229,10 +256,11 @@ module amo_dispatch
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (window_write && tail == 2'(entry)) begin
           entry_valid[entry] <= 1'b1;
-          entry_request[entry] <= window_request;
+          for (int lane = 0; lane < LANES; lane++)
+            lane_pending[entry][lane] <= |window_request[lane];
         end else begin
           entry_valid[entry] <= entry_valid[entry] & ~entry_leave[entry];
-          entry_request[entry] <= request_left[entry];
+          lane_pending[entry] <= lane_pending[entry] & ~lane_taken[entry];
         end
       end
       last_dispatched <= last_leaving;
@@ -250,6 +278,7 @@ module amo_dispatch
       .gated_clock(entry_clock)
     );
 
+    logic [LANES-1:0][BANKS-1:0] request;
     logic [LANES-1:0][50:0] tag;
     logic [LANES-1:0][3:0] set;
     logic [LANES-1:0][2:0] word;
@@ -259,6 +288,7 @@ module amo_dispatch
     logic last;
 
     always_ff @(posedge entry_clock) begin
+      request <= window_request;
       tag <= window_tag;
       set <= window_set;
       word <= window_word;
@@ -268,6 +298,7 @@ module amo_dispatch
       last <= window_last;
     end
 
+    assign entry_request[entry] = request;
     assign entry_tag[entry] = tag;
     assign entry_set[entry] = set;
     assign entry_word[entry] = word;
@@ -277,6 +308,7 @@ module amo_dispatch
     assign entry_last[entry] = last;
   end
 
-  assign window_count = count;
+  // entries leaving at the next edge are already free for the ingress
+  assign window_count = count - leave_count;
 
 endmodule

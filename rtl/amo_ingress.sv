@@ -3,6 +3,7 @@ module amo_ingress
 (
   input  logic                            clock,
   input  logic                            reset,
+  input  logic                            ready_reset,
 
   input  logic                            in_valid,
   output logic                            in_ready,
@@ -110,13 +111,13 @@ module amo_ingress
   assign slot_ok = slot_claim < 6'd16;
 
   always_ff @(posedge clock) begin
-    if (reset)
+    if (ready_reset)
       ready_q <= 1'b0;
     else
       ready_q <= window_ok & (~header_possible | (slot_ok & ~flush_hold));
   end
 
-  assign in_ready = ready_q & ~reset;
+  assign in_ready = ready_q;
   assign ingress_idle = ~flit_valid & ~ready_q & window_count == 3'd0;
 
   // header and packet state

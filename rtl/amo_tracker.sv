@@ -20,7 +20,8 @@ module amo_tracker
   input  logic [BANKS-1:0]          retire_valid,
   input  logic [BANKS-1:0][3:0]     retire_slot,
 
-  input  logic                      release_valid,
+  input  logic                      cpl_valid,
+  input  logic                      cpl_ready,
   input  logic [3:0]                release_slot,
 
   output logic [SLOTS-1:0]          slot_busy,
@@ -44,8 +45,11 @@ module amo_tracker
   logic [SLOTS-1:0] waiting;
   logic [SLOTS-1:0] finishing;
   logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] pick;
   logic [SLOTS-1:0] alloc_hit;
   logic [SLOTS-1:0] release_hit;
+  logic [SLOTS-1:0] held_busy;
+  logic released;
 
   // per-slot event counts
   always_ff @(posedge clock) begin
@@ -79,15 +83,20 @@ module amo_tracker
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       alloc_hit[slot] = alloc_valid && alloc_slot == 4'(slot);
-      release_hit[slot] = release_valid && release_slot == 4'(slot);
+      release_hit[slot] = cpl_valid && release_slot == 4'(slot);
       finishing[slot] = slot_busy[slot] & last_done[slot] & ~finished[slot]
                       & outstanding[slot] == OUTSTANDING_BITS'(retired[slot]);
     end
   end
 
-  // lowest slot first among those finishing together
+  // lowest slot first among those finishing together, registered on its way to the completion queue
   assign candidate = finishing | waiting;
-  assign finish_pick = candidate & (~candidate + SLOTS'(1));
+  assign pick = candidate & (~candidate + SLOTS'(1));
+
+  // cpl_ready picks between the released and held slot state as the last gate
+  // The in-flight count takes the release one cycle late, which only delays the ingress and the flush by a cycle
+  // when every slot is taken, and keeps cpl_ready out of the adder.
+  assign held_busy = slot_busy | alloc_hit;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -97,14 +106,18 @@ module amo_tracker
       last_done <= '0;
       finished <= '0;
       waiting <= '0;
+      finish_pick <= '0;
+      released <= 1'b0;
     end else begin
-      slot_busy <= (slot_busy | alloc_hit) & ~release_hit;
-      slots_in_flight <= slots_in_flight + 5'(alloc_valid) - 5'(release_valid);
+      slot_busy <= cpl_ready ? held_busy & ~release_hit : held_busy;
+      released <= cpl_valid & cpl_ready;
+      slots_in_flight <= slots_in_flight + 5'(alloc_valid) - 5'(released);
       for (int slot = 0; slot < SLOTS; slot++)
         outstanding[slot] <= outstanding[slot] + OUTSTANDING_BITS'(dispatched[slot]) - OUTSTANDING_BITS'(retired[slot]);
       last_done <= (last_done & ~alloc_hit) | last_arrived;
       finished <= (finished & ~alloc_hit) | finishing;
-      waiting <= candidate & ~finish_pick;
+      waiting <= candidate & ~pick;
+      finish_pick <= pick;
     end
   end
 

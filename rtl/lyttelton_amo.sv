@@ -59,7 +59,6 @@ module lyttelton_amo
 );
 
   logic core_reset_n;
-  logic core_reset;
   logic reg_reset_n;
   logic reg_reset;
   logic reg_clk;
@@ -152,7 +151,63 @@ module lyttelton_amo
     .reset_n(core_reset_n)
   );
 
-  assign core_reset = ~core_reset_n;
+  // core reset tree
+  // Every unit and bank takes its own copy of the synchronized reset, all released in the same cycle. Each copy
+  // has its own keep block, because synthesis would otherwise merge flops with the same input. The ingress ready
+  // register is cleared straight from the synchronizer, one cycle ahead of its copy, so in_ready is already low
+  // when the logic behind it enters reset.
+  logic ingress_reset;
+  logic dispatch_reset;
+  logic crossbar_reset;
+  logic tracker_reset;
+  logic completion_reset;
+  logic arbiter_reset;
+  logic fill_reset;
+  logic flush_reset;
+  logic counter_reset;
+  logic [BANKS-1:0] bank_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    ingress_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    dispatch_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    crossbar_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    tracker_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    completion_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    arbiter_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    fill_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    flush_reset <= ~core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    counter_reset <= ~core_reset_n;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge core_clk)
+      bank_reset_n[bank] <= core_reset_n;
+  end
 
   amo_reset_sync u_reg_reset (
     .clock(reg_clk),
@@ -173,7 +228,8 @@ module lyttelton_amo
   // flits to banks
   amo_ingress u_ingress (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(ingress_reset),
+    .ready_reset(~core_reset_n),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -203,7 +259,7 @@ module lyttelton_amo
 
   amo_dispatch u_dispatch (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(dispatch_reset),
     .test_enable(scan_mode),
     .window_write(window_write),
     .window_request(window_request),
@@ -228,7 +284,7 @@ module lyttelton_amo
 
   amo_crossbar u_crossbar (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(crossbar_reset),
     .dispatch_valid(dispatch_valid),
     .dispatch_tag(dispatch_tag),
     .dispatch_set(dispatch_set),
@@ -248,7 +304,7 @@ module lyttelton_amo
   // packets and completions
   amo_tracker u_tracker (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(tracker_reset),
     .test_enable(scan_mode),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
@@ -262,7 +318,8 @@ module lyttelton_amo
     .last_dispatched(last_dispatched),
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
-    .release_valid(release_valid),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
     .release_slot(release_slot),
     .slot_busy(slot_busy),
     .slots_in_flight(slots_in_flight),
@@ -273,7 +330,7 @@ module lyttelton_amo
 
   amo_completion_queue u_completion_queue (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(completion_reset),
     .push(finish_pick),
     .slot_id(slot_id),
     .slot_error(slot_error),
@@ -288,7 +345,7 @@ module lyttelton_amo
   // host memory
   amo_mem_arbiter u_mem_arbiter (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(arbiter_reset),
     .test_enable(scan_mode),
     .epoch(epoch),
     .memreq_valid(memreq_valid),
@@ -311,7 +368,7 @@ module lyttelton_amo
 
   amo_fill_stage u_fill_stage (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(fill_reset),
     .reg_reset(reg_reset),
     .test_enable(scan_mode),
     .mem_rsp_valid(mem_rsp_valid),
@@ -330,7 +387,7 @@ module lyttelton_amo
   // flush, counters and registers
   amo_flush_control u_flush_control (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(flush_reset),
     .flush_write(flush_write),
     .reg_clk_phase(reg_clk_phase),
     .slots_in_flight(slots_in_flight),
@@ -345,7 +402,7 @@ module lyttelton_amo
 
   amo_event_counters u_event_counters (
     .clock(core_clk),
-    .reset(core_reset),
+    .reset(counter_reset),
     .packet_done(release_valid),
     .packet_malformed(release_valid & cpl_status == STATUS_LENGTH),
     .element_dispatched(dispatch_valid),
@@ -399,7 +456,7 @@ module lyttelton_amo
   // banks
   amo_bank u_bank0 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[0]),
     .elem_valid(elem_valid[0]),
     .elem_tag(elem_tag[0]),
     .elem_set(elem_set[0]),
@@ -433,7 +490,7 @@ module lyttelton_amo
 
   amo_bank u_bank1 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[1]),
     .elem_valid(elem_valid[1]),
     .elem_tag(elem_tag[1]),
     .elem_set(elem_set[1]),
@@ -467,7 +524,7 @@ module lyttelton_amo
 
   amo_bank u_bank2 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[2]),
     .elem_valid(elem_valid[2]),
     .elem_tag(elem_tag[2]),
     .elem_set(elem_set[2]),
@@ -501,7 +558,7 @@ module lyttelton_amo
 
   amo_bank u_bank3 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[3]),
     .elem_valid(elem_valid[3]),
     .elem_tag(elem_tag[3]),
     .elem_set(elem_set[3]),
@@ -535,7 +592,7 @@ module lyttelton_amo
 
   amo_bank u_bank4 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[4]),
     .elem_valid(elem_valid[4]),
     .elem_tag(elem_tag[4]),
     .elem_set(elem_set[4]),
@@ -569,7 +626,7 @@ module lyttelton_amo
 
   amo_bank u_bank5 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[5]),
     .elem_valid(elem_valid[5]),
     .elem_tag(elem_tag[5]),
     .elem_set(elem_set[5]),
@@ -603,7 +660,7 @@ module lyttelton_amo
 
   amo_bank u_bank6 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[6]),
     .elem_valid(elem_valid[6]),
     .elem_tag(elem_tag[6]),
     .elem_set(elem_set[6]),
@@ -637,7 +694,7 @@ module lyttelton_amo
 
   amo_bank u_bank7 (
     .core_clk(core_clk),
-    .ctrl_rst_n(core_reset_n),
+    .ctrl_rst_n(bank_reset_n[7]),
     .elem_valid(elem_valid[7]),
     .elem_tag(elem_tag[7]),
     .elem_set(elem_set[7]),
