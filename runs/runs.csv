@@ -9,3 +9,8 @@ bank-place-3,2026-12-20,amo_bank,placement,-0.008,-0.04,,,,5410.9,35149,52.6,078
 bank-place-4,2026-12-20,amo_bank,placement,-0.011,-0.31,,,,5319.6,33159,51.9,078536b,uncommitted bank RTL edits; scan outputs buffered; worst paths start at elem_set
 bank-place-5,2026-12-20,amo_bank,placement,-0.005,-0.01,,,,5302.4,32702,51.7,078536b,uncommitted bank RTL edits; 31094 cells at synthesis; ideal clock
 bank-cts-1,2026-12-20,amo_bank,clock tree,-0.048,,-0.050,,,,,,078536b,failed: RSZ-0060 after 7395 hold buffers; hold at the data macros' wdata_in
+top-synth-1,2026-12-20,lyttelton_amo,synthesis,,,,,,5428.7,37156,,9e7e458,top RTL uncommitted; 8594 flops; 33 clock gates; banks as black boxes from a temporary abstract
+top-floorplan-1,2026-12-20,lyttelton_amo,floorplan,,,,,,,,,9e7e458,failed: pdngen called twice ran 27 min and 14.7 GB; second call removed
+top-place-1,2026-12-20,lyttelton_amo,placement,-0.253,-12.36,,,,7554.3,51390,16.7,9e7e458,spine rows filled; temporary bank abstract; no setup repair; cpl_ready and credit paths
+top-place-2,2026-12-20,lyttelton_amo,placement,-0.317,-10.50,0.015,,,8039.8,53919,17.7,078536b,completion region; DPL-0034 until the region was removed before legalization; repair stopped at -0.198
+top-early-1,2026-12-20,lyttelton_amo,early sign-off,,,,,,,,,078536b,PARTIAL: lock placement exceptions constrained sdc passed on top-place-2 with the temporary bank Liberty

@@ -1,8 +1,11 @@
 include = "signoff/lyttelton_amo.limits.toml"
 design = "designs/lyttelton_amo.json"
 
+[vars]
+bank_views = "build/amo_bank/views"
+
 [files]
-synth = "build/lyttelton_amo/results/asap7/lyttelton_amo/base/1_synth.v"
+synth = "build/lyttelton_amo/results/asap7/lyttelton_amo/base/1_2_yosys.v"
 odb = "build/lyttelton_amo/results/asap7/lyttelton_amo/base/6_final.odb"
 gds = "build/lyttelton_amo/results/asap7/lyttelton_amo/base/6_final.gds"
 
@@ -18,7 +21,7 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "amo_bank"
 lef = "build/amo_bank/results/asap7/amo_bank/base/amo_bank.lef"
 gds = "build/amo_bank/results/asap7/amo_bank/base/6_final.gds"
-lib = { slow = "build/amo_bank/views/amo_bank_slow.lib", fast = "build/amo_bank/views/amo_bank_fast.lib", typical = "build/amo_bank/views/amo_bank_typ.lib" }
+lib = { slow = "$bank_views/amo_bank_slow.lib", fast = "$bank_views/amo_bank_fast.lib", typical = "$bank_views/amo_bank_typ.lib" }
 
 [[mode]]
 name = "func"
@@ -27,3 +30,15 @@ sdc = ["flow/lyttelton_amo/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/lyttelton_amo/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and each enters a two-stage synchronizer in its own domain (core_clk, reg_clk), whose output drives the synchronous resets"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flops take their scan inputs and the tester holds both reset pins inactive"

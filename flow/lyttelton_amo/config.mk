@@ -1,0 +1,62 @@
+export PLATFORM = asap7
+export DESIGN_NAME = lyttelton_amo
+export DESIGN_NICKNAME = lyttelton_amo
+
+export PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_DIR = $(PROJECT_DIR)/flow/lyttelton_amo
+
+# hardened bank views from the bank's own flow
+export BANK_LEF ?= $(PROJECT_DIR)/build/amo_bank/results/asap7/amo_bank/base/amo_bank.lef
+export BANK_VIEWS ?= $(PROJECT_DIR)/build/amo_bank/views
+
+# synthesis, with the bank as a black box read from its Liberty
+export VERILOG_FILES = $(filter-out $(PROJECT_DIR)/rtl/amo_bank% $(PROJECT_DIR)/rtl/amo_sram_%, \
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/amo_*.sv))) \
+                       $(PROJECT_DIR)/rtl/lyttelton_amo.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_DIR)/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/amo_bank_slow.lib
+
+# timing corners for the openroad stages
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/amo_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/amo_bank_fast.lib
+
+# floorplan: two rows of four banks about the spine, sized from the bank's LEF
+export BANK_CHANNEL = 10
+export SIDE_MARGIN = 5
+export SPINE_HEIGHT = 70.2
+export EDGE_MARGIN = 1.08
+BANK_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(BANK_LEF) 2>/dev/null)
+DIE_WIDTH := $(shell echo $(BANK_SIZE) | awk '{g = 0.432; print g * int((4 * $$1 + 3 * $(BANK_CHANNEL) + 2 * $(SIDE_MARGIN)) / g + 0.999)}')
+DIE_HEIGHT := $(shell echo $(BANK_SIZE) | awk '{r = 0.27; print 2 * $(EDGE_MARGIN) + r * int((2 * $$2 + $(SPINE_HEIGHT)) / r + 0.999)}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(EDGE_MARGIN) $(EDGE_MARGIN) $(shell echo $(DIE_WIDTH) $(EDGE_MARGIN) | awk '{print $$1 - $$2}') \
+                   $(shell echo $(DIE_HEIGHT) $(EDGE_MARGIN) | awk '{print $$1 - $$2}')
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
+
+# clock tree
+export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.02
+export TOP_SDC = $(SDC_FILE)
+
+export SKIP_REPORT_METRICS ?= 0

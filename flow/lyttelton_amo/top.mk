@@ -1,0 +1,56 @@
+TOP_THREADS ?= 4
+TOP_WORK := $(CURDIR)/build/lyttelton_amo
+TOP_RESULTS := $(TOP_WORK)/results/asap7/lyttelton_amo/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+
+# the bank's hardened views, as its own flow writes them
+TOP_BANK_LEF ?= $(CURDIR)/build/amo_bank/results/asap7/amo_bank/base/amo_bank.lef
+TOP_BANK_VIEWS ?= $(CURDIR)/build/amo_bank/views
+
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+TOP_CONFIG ?= $(CURDIR)/flow/lyttelton_amo/config.mk
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" BANK_LEF=$(TOP_BANK_LEF) BANK_VIEWS=$(TOP_BANK_VIEWS) $(TOP_ORFS_ARGS)
+
+TOP_RTL = $(filter-out rtl/amo_bank% rtl/amo_sram_%,$(sort $(wildcard rtl/amo_*.sv))) rtl/lyttelton_amo.sv
+TOP_BANK = $(TOP_BANK_LEF) $(TOP_BANK_VIEWS)/amo_bank_slow.lib $(TOP_BANK_VIEWS)/amo_bank_fast.lib
+TOP_COMMON = flow/lyttelton_amo/config.mk flow/lyttelton_amo/func.sdc flow/lyttelton_amo/setup.tcl \
+  $(sort $(wildcard flow/lib/*.tcl))
+
+# run a stage only when the content of its inputs, or its command, has changed since its last run;
+# a missing input, such as bank views not yet written, stops it
+# $(1) stage, $(2) input files, $(3) command
+define top_stage
+	@mkdir -p $(TOP_STAMPS)
+	@hash=$$( { echo '$(strip $(3))'; sha256sum $(2); } | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "top $(1): inputs unchanged"; \
+	else \
+	  rm -f $(TOP_STAMPS)/$(1); \
+	  $(3); \
+	  echo "$$hash" > $(TOP_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+top-synth:
+	$(call top_stage,synth,$(TOP_RTL) $(TOP_BANK) flow/lyttelton_amo/config.mk flow/lyttelton_amo/func.sdc,\
+	  $(TOP_ORFS) clean_synth && $(TOP_ORFS) synth)
+
+top-floorplan: top-synth
+	$(call top_stage,floorplan,$(TOP_STAMPS)/synth $(TOP_COMMON) flow/lyttelton_amo/floorplan.tcl flow/lyttelton_amo/pdn.tcl,\
+	  $(TOP_ORFS) do-floorplan)
+
+top-place: top-floorplan
+	$(call top_stage,place,$(TOP_STAMPS)/floorplan $(TOP_COMMON) flow/lyttelton_amo/legalize.tcl flow/lyttelton_amo/repair.tcl,$(TOP_ORFS) do-place)
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_COMMON) flow/lyttelton_amo/clock.tcl,$(TOP_ORFS) do-cts)
+
+top-route: top-cts
+	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON),$(TOP_ORFS) do-route)
+
+top-final: top-route
+	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON),$(TOP_ORFS) do-finish)
