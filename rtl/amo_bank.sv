@@ -56,11 +56,13 @@ module amo_bank
   logic [63:0] head_operand;
   logic [1:0] head_opcode;
   logic [3:0] head_slot;
-  logic [3:0] next_head_set;
+  logic store_empty;
+  logic [3:0] store_set;
   logic pop;
 
+  logic lookup_reload;
+  logic [3:0] lookup_read_set;
   logic [3:0] lookup_set;
-  logic [3:0] lookup_set_next;
   logic [WAYS-1:0][50:0] way_tag;
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_dirty;
@@ -174,7 +176,8 @@ module amo_bank
     .head_operand(head_operand),
     .head_opcode(head_opcode),
     .head_slot(head_slot),
-    .next_head_set(next_head_set),
+    .store_empty(store_empty),
+    .store_set(store_set),
     .credit_return(credit_return)
   );
 
@@ -183,7 +186,8 @@ module amo_bank
     .clock(core_clk),
     .reset(reset),
     .test_enable(scan_mode),
-    .lookup_set_next(lookup_set_next),
+    .lookup_reload(lookup_reload),
+    .lookup_read_set(lookup_read_set),
     .lookup_set(lookup_set),
     .way_tag(way_tag),
     .way_valid(way_valid),
@@ -218,7 +222,9 @@ module amo_bank
     .head_valid(head_valid),
     .head_tag(head_tag),
     .head_set(head_set),
-    .next_head_set(next_head_set),
+    .elem_set(elem_set),
+    .store_empty(store_empty),
+    .store_set(store_set),
     .pop(pop),
     .lookup_set(lookup_set),
     .way_tag(way_tag),
@@ -227,7 +233,8 @@ module amo_bank
     .way_busy(way_busy),
     .victim_way(victim_way),
     .victim_found(victim_found),
-    .lookup_set_next(lookup_set_next),
+    .lookup_reload(lookup_reload),
+    .lookup_read_set(lookup_read_set),
     .pending_full(pending_full),
     .request_room_one(request_room_one),
     .request_room_two(request_room_two),

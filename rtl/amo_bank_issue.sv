@@ -8,10 +8,12 @@ module amo_bank_issue
   input  logic                      head_valid,
   input  logic [50:0]               head_tag,
   input  logic [3:0]                head_set,
-  input  logic [3:0]                next_head_set,
+  input  logic [3:0]                elem_set,
+  input  logic                      store_empty,
+  input  logic [3:0]                store_set,
   output logic                      pop,
 
-  // lookup of the current set
+  // lookup copy of the current set
   input  logic [3:0]                lookup_set,
   input  logic [WAYS-1:0][50:0]     way_tag,
   input  logic [WAYS-1:0]           way_valid,
@@ -19,7 +21,8 @@ module amo_bank_issue
   input  logic [WAYS-1:0]           way_busy,
   input  logic [1:0]                victim_way,
   input  logic                      victim_found,
-  output logic [3:0]                lookup_set_next,
+  output logic                      lookup_reload,
+  output logic [3:0]                lookup_read_set,
 
   // resources
   input  logic                      pending_full,
@@ -75,6 +78,9 @@ module amo_bank_issue
   logic walk_line_dirty;
   logic walk_evict;
   logic walk_advance;
+  logic walk_next_set;
+  logic read_elem;
+  logic [3:0] read_set;
 
   // tag compare
   for (genvar w = 0; w < WAYS; w++) begin : g_match
@@ -132,7 +138,34 @@ module amo_bank_issue
     end
   end
 
-  assign lookup_set_next = walk_active_next ? walk_index_next[5:2] : next_head_set;
+  // lookup copy of the next cycle
+  // the set to read depends only on registers and on the port, so an element
+  // arriving at an empty queue passes one multiplexer on its way to the read. Only
+  // the choice to reload waits for the compare.
+  assign walk_next_set = flush_start | (walk_advance & walk_way == 2'd3);
+
+  always_comb begin
+    read_elem = 1'b0;
+    if (flush_start) begin
+      read_set = '0;
+    end else if (walk_active && walk_set != 4'd15) begin
+      read_set = walk_set + 4'd1;
+    end else if (walk_active && head_valid) begin
+      read_set = head_set;
+    end else begin
+      read_set = store_set;
+      read_elem = store_empty;
+    end
+  end
+
+  always_comb begin
+    if (walk_active_next)
+      lookup_reload = walk_next_set;
+    else
+      lookup_reload = walk_active | ~head_valid | pop;
+  end
+
+  assign lookup_read_set = read_elem ? elem_set : read_set;
 
   assign invalidate = walk_advance;
   assign invalidate_line = {walk_way, walk_set};

@@ -68,9 +68,8 @@ module amo_bank_pending
   logic [5:0] candidate_line;
   logic [LINES-1:0] candidate_mask;
   logic [LINES-1:0] candidate_lines;
-  logic [LINES-1:0] candidate_below;
-  logic [LINES-1:0] candidate_first;
-  logic [5:0] candidate_encoded;
+  logic [LINES-1:0] candidate_found;
+  logic [LINES-1:0][5:0] candidate_index;
   logic [5:0] pointer;
   logic [5:0] run_tail;
   entry_t current;
@@ -186,18 +185,24 @@ module amo_bank_pending
 
   // replay candidate, lowest ready line first
   // the line being loaded is masked, since its ready bit clears only at the edge
-  assign candidate_mask = (state == REPLAY_LOAD) ? LINES'(1) << candidate_line : '0;
+  for (genvar l = 0; l < LINES; l++) begin : g_mask
+    assign candidate_mask[l] = state == REPLAY_LOAD && candidate_line == 6'(l);
+  end
 
-  // prefix OR in six levels, then the lowest one-hot bit is encoded
+  assign candidate_lines = ready_lines & ~candidate_mask;
+
+  // tree of pairs in six levels, the lower half winning
+  // node l of a level with span 2 * width covers lines l to l + 2 * width - 1
   always_comb begin
-    candidate_lines = ready_lines & ~candidate_mask;
-    candidate_below = candidate_lines;
-    for (int distance = 1; distance < LINES; distance *= 2)
-      candidate_below = candidate_below | (candidate_below << distance);
-    candidate_first = candidate_lines & ~(candidate_below << 1);
-    candidate_encoded = '0;
-    for (int l = 0; l < LINES; l++)
-      candidate_encoded = candidate_encoded | (candidate_first[l] ? 6'(l) : 6'd0);
+    candidate_found = candidate_lines;
+    candidate_index = '0;
+    for (int width = 1; width < LINES; width *= 2) begin
+      for (int l = 0; l < LINES; l += 2 * width) begin
+        if (!candidate_found[l])
+          candidate_index[l] = candidate_index[l + width] | 6'(width);
+        candidate_found[l] = candidate_found[l] | candidate_found[l + width];
+      end
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -205,8 +210,8 @@ module amo_bank_pending
       candidate_valid <= 1'b0;
       candidate_line <= '0;
     end else begin
-      candidate_valid <= |candidate_lines;
-      candidate_line <= candidate_encoded;
+      candidate_valid <= candidate_found[0];
+      candidate_line <= candidate_index[0];
     end
   end
 

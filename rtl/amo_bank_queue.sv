@@ -21,7 +21,8 @@ module amo_bank_queue
   output logic [63:0]   head_operand,
   output logic [1:0]    head_opcode,
   output logic [3:0]    head_slot,
-  output logic [3:0]    next_head_set,
+  output logic          store_empty,
+  output logic [3:0]    store_set,
   output logic          credit_return
 );
 
@@ -52,7 +53,6 @@ module amo_bank_queue
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0] count;
-  logic store_empty;
   logic head_free;
   logic take_store;
   logic take_incoming;
@@ -130,11 +130,7 @@ module amo_bank_queue
       credit_return <= pop;
   end
 
-  always_comb begin
-    next_head_set = head.set;
-    if (head_free)
-      next_head_set = store_empty ? elem_set : store_out.set;
-  end
+  assign store_set = store_out.set;
 
   assign head_tag = head.tag;
   assign head_set = head.set;

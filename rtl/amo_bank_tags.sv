@@ -5,8 +5,9 @@ module amo_bank_tags
   input  logic                      reset,
   input  logic                      test_enable,
 
-  // lookup of one set
-  input  logic [3:0]                lookup_set_next,
+  // lookup set, its tags copied from the arrays when the set changes
+  input  logic                      lookup_reload,
+  input  logic [3:0]                lookup_read_set,
   output logic [3:0]                lookup_set,
   output logic [WAYS-1:0][50:0]     way_tag,
   output logic [WAYS-1:0]           way_valid,
@@ -57,17 +58,50 @@ module amo_bank_tags
   logic [LINES-1:0] written_hot;
   logic [LINES-1:0] load_hot;
 
+  logic [3:0] next_set;
+  logic [WAYS-1:0] install_way_hot;
+  logic [WAYS-1:0] copy_clock;
+
+  // decoders compare rather than shift, because synthesis merges shifters that are
+  // never active together and would put the S0 decision in front of all of them
   function automatic logic [LINES-1:0] one_hot(input logic strobe, input logic [5:0] line);
-    return strobe ? LINES'(1) << line : '0;
+    logic [LINES-1:0] result;
+    for (int l = 0; l < LINES; l++)
+      result[l] = strobe && line == 6'(l);
+    return result;
   endfunction
 
-  // lookup set register, loaded with the set the next cycle looks at
+  // tag copy of the lookup set
+  // the tags of the next cycle's set are read in this cycle, and a tag installed
+  // in this cycle into that set is written into the copy as well
+  assign next_set = lookup_reload ? lookup_read_set : lookup_set;
+
   always_ff @(posedge clock) begin
-    lookup_set <= lookup_set_next;
+    lookup_set <= next_set;
   end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    assign way_tag[w] = tag[{2'(w), lookup_set}];
+    assign install_way_hot[w] = install && install_way == 2'(w) && next_set == lookup_set;
+
+    amo_clock_gate u_copy_gate (
+      .clock(clock),
+      .enable(lookup_reload | install_way_hot[w]),
+      .test_enable(test_enable),
+      .gated_clock(copy_clock[w])
+    );
+
+    logic [50:0] copy;
+
+    always_ff @(posedge copy_clock[w]) begin
+      if (install_way_hot[w])
+        copy <= install_tag;
+      else
+        copy <= tag[{2'(w), lookup_read_set}];
+    end
+
+    assign way_tag[w] = copy;
+
+    // line state is read directly, since its few bits need no copy
     assign way_valid[w] = line_valid[{2'(w), lookup_set}];
     assign way_dirty[w] = line_dirty[{2'(w), lookup_set}];
     assign way_busy[w] = line_busy[{2'(w), lookup_set}];
