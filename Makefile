@@ -66,6 +66,14 @@ bank-views: bank-final
 	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/amo_bank/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner; \
 	  done)
 
+# views of the placed bank, so that the top can be placed before the bank is routed
+.PHONY: bank-views-place
+bank-views-place: bank-place
+	$(call stage,views-place,$(BANK_STAMPS)/place $(BANK_SCRIPTS) flow/amo_bank/views.tcl,\
+	  for corner in slow fast typ; do \
+	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/amo_bank/views.tcl RUN_LOG_NAME_STEM=views_place_$$corner VIEW_CORNER=$$corner VIEW_STAGE=place; \
+	  done)
+
 # top level
 -include flow/lyttelton_amo/top.mk
 

@@ -8,15 +8,25 @@ if {$corner eq "typ"} {
     read_liberty $library
   }
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# views of the placed bank, before its tree and routing exist, let the top place early
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+if {$stage eq "place"} {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 # the views carry no driver, since write_timing_model would add its delay to every arc
 set ::env(VIEWS_WITHOUT_DRIVER) 1
 set ::env(FLOW_SCAN_FREE) 0
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_DIR)/func.sdc
-set_propagated_clock [all_clocks]
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set views [file join $::env(PROJECT_DIR) build amo_bank views]

@@ -50,14 +50,15 @@ foreach row [$block getRows] {
 utl::info FLW 932 [format "spine %.2f to %.2f um, %d rows" $spine_y0 $spine_y1 [llength [$block getRows]]]
 
 # completion logic
-# The packet tracker and the completion queue are held to the east end of the spine, beside the completion pins.
-# Left to the placer they settle near the middle, and cpl_ready then spends half its 570 ps on the wire.
+# The completion queue is held to the east end of the spine, beside the completion pins. Left to the
+# placer it settles near the middle, and cpl_ready then spends half its 570 ps on the wire. The tracker
+# stays free, since holding it east too stretched its one-cycle paths from the ingress across the die.
 set region [odb::dbRegion_create $block completion]
 odb::dbBox_create $region [expr {int(($die_x1 - 120) * $dbu)}] [expr {int(($spine_y0 + $keepout) * $dbu)}] \
   [$core xMax] [expr {int(($spine_y1 - $keepout) * $dbu)}]
 set group [odb::dbGroup_create $region completion]
 foreach inst [$block getInsts] {
-  if {[regexp {^\\?u_(completion_queue|tracker)\.} [$inst getName]]} {
+  if {[regexp {^\\?u_completion_queue\.} [$inst getName]]} {
     $group addInst $inst
   }
 }
