@@ -4,9 +4,9 @@ Lyttelton-AMO design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 and who worked concrete cases through it step by step. Each fix below is in the
-Lyttelton-AMO specification. The last column names the run that covers each
-finding. The results of those runs are reported by the runs themselves and are
-not repeated here.
+Lyttelton-AMO specification. The last column names the test or run that covers
+each finding. Testbench results are reported by the runs themselves and are not
+repeated here. Where a flow run has covered a finding, its figure is given.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ not repeated here.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - 1
      - An update whose read is sampled on or before the edge at which an
        earlier update to the same word is written reads the old word and ends
@@ -83,30 +83,33 @@ not repeated here.
      - high
      - First estimate 13,000 um2 (160 x 80 um), set from the first synthesis,
        and a die about 680 um wide.
-     - first synthesis of the bank, and utilization after placement (floorplan
-       check, project script)
+     - runs bank-synth-1 and bank-synth-2 (first synthesis), and run
+       bank-place-3: utilization 52.6% in a 160.974 x 80.73 um core
    * - 10
      - At 85 ps of boundary skew, hold repair on the 5,300 top-to-bank bits
        would need about 26,000 buffers, far above the hold-buffer cap.
      - high
      - Boundary registers get a 25 ps skew budget at both corners, and the top
        clock tree is balanced to the latency of the bank views.
-     - flat timing across the hierarchy (project script), boundary skew and
-       hold-buffer area at sign-off
+     - not covered yet, because flat timing across the hierarchy is not built
+       yet. Boundary skew and hold-buffer area are left to sign-off
    * - 11
      - With the credit registered on both sides the round trip was five cycles,
        so a run to one bank at depth 4 drained at 0.8 per cycle.
      - medium
      - The credit is registered only in the bank and used in the cycle it
        arrives, a four-cycle round trip, and the smallest depth is stated.
-     - testbench run test=one_bank, at the chosen QUEUE_DEPTH only
+     - testbench run test=one_bank. QUEUE_DEPTH is 4, the smallest stated
+       depth, so the figure at the chosen depth is also the figure at the
+       smallest
    * - 12
      - Registering the fill broadcast and writeback beats on both sides put
        about 12,100 flip-flops in a 17,000-cell top.
      - medium
      - The fill broadcast is registered only in the fill stage and the bank,
        the writeback beats only in the bank.
-     - first synthesis of the top (cell and flip-flop count)
+     - run top-synth-1: 8,594 flip-flops and 37,156 cells, 2.2 times the
+       planned 17,000 for other reasons (specification, section Sizes)
    * - 13
      - A flush requested in mid-packet hung, because the ingress stopped before
        the packet's last flit.
@@ -119,8 +122,5 @@ not repeated here.
        the path of the scan enable.
      - low
      - Scan ports are not registered.
-     - scan shift simulation through all chains (project script)
-
-Finding 11 is covered only at the chosen depth. The testbench does not override
-parameters, so the one-bank figure at the smallest depth (4) needs a build with
-QUEUE_DEPTH set to 4, which has not been made.
+     - not covered yet, because the scan shift simulation through all chains
+       is not built yet

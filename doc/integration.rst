@@ -38,6 +38,15 @@ The top netlist instantiates the bank by name, so a flat netlist for the chip
 needs the bank netlist as well. Timing figures through the data macros rest on
 a typical-only Liberty model and are estimates.
 
+Footprint
+---------
+
+The block is a rectangle. The top has so far been placed only with a planned
+bank abstract of 160 x 80 um, which gave a die of 680.40 x 232.47 um. With the
+bank as built (163.134 x 82.89 um) the die grows to about 693 x 238 um. The
+pins of each edge and their layers are listed in the Lyttelton-AMO
+specification, section Pins and layers.
+
 Clocks and resets
 -----------------
 
@@ -69,14 +78,15 @@ Scan
    :widths: 30 70
 
    * - Item
-     - Plan
+     - Value
    * - Ports
      - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, not
        registered
    * - Chains
      - 16, each through four bank chains and part of the top
    * - Length
-     - about 4,200 flip-flops per chain (planned)
+     - about 4,200 flip-flops per chain planned, about 4,700 at the counts
+       measured so far
    * - Shift clock
      - ``core_clk`` at 100 MHz with ``scan_mode`` high, all clock gates open
    * - Crossings
@@ -91,15 +101,15 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M7. The
-top grid uses M6 and M7 straps over the whole die, and the grid of each bank
-uses M1 and M2 rails and M4 and M5 straps. The block routes signals up to M7,
-so chip routing over it starts at M8.
+top grid uses M6 and M7 straps over the whole die and adds rails and M5 straps
+in the spine. The grid of each bank uses M1 and M2 rails and M5 straps. The
+block routes signals up to M7, so chip routing over it starts at M8.
 
 The static IR-drop budget of the block of 3% per rail is measured from its M7
 pins, 2% in the top and 1% inside each bank. Drop in the chip grid comes on top
 of it. The macro power used in the analysis is 4 mW for each of the 32
 ``fakeregfile_128x64`` and 3 mW for each of the 8 ``fakeregfile_64x64``, 152 mW
-in all.
+in all. The drop has not been measured yet.
 
 Host memory
 -----------

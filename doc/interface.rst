@@ -172,7 +172,7 @@ Top-level ports
      - 1, 1, 32, 4
      - ``reg_clk``
      - 1.0 ns
-     - write data channel, strobes ignored
+     - write data channel, only ``axi_wstrb[0]`` is used
    * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
      - out, in, out
      - 1, 1, 2
@@ -422,8 +422,9 @@ Registers
 ---------
 
 The registers are reached on AXI4-Lite with 12-bit byte addresses and 32-bit
-data. Address bits [1:0] and the write strobes are ignored, so each access acts
-on a whole register.
+data. Each access acts on a whole register. An address whose bits [1:0] are not
+zero is unmapped. The write strobes are ignored, except that a write to CONTROL
+requests a flush only when ``axi_wstrb[0]`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -443,16 +444,18 @@ on a whole register.
      - CONTROL
      - RW1S
      - 0
-     - bit 0 flush. Writing 1 requests a flush, writing 0 has no effect. Reads
-       1 from the write until the flush ends. Other bits read 0.
+     - bit 0 flush. Writing 1 with ``axi_wstrb[0]`` set requests a flush, any
+       other write has no effect. Reads 1 from the write response until the
+       flush ends. Other bits read 0.
    * - 0x008
      - STATUS
      - RO
      - 0
-     - bit 0 busy (a packet in flight, a bank busy, or a memory request held in
-       the arbiter or on ``mem_req``), bit 1 flush in progress (same state as
-       CONTROL bit 0), bits [20:16] packets in flight (0 to 16). Other bits
-       read 0.
+     - bit 0 busy (a packet in flight, a bank busy, a memory request held in
+       the arbiter or on ``mem_req``, or a response held in the fill stage),
+       bit 1 flush in progress (same state as CONTROL bit 0), bits [20:16]
+       packets in flight (0 to 16), each counted until the cycle after its
+       completion is accepted. Other bits read 0.
    * - 0x010
      - PACKETS
      - RO
@@ -504,11 +507,10 @@ A flush writes all dirty lines back to host memory and invalidates all lines.
 Once requested, the ingress dispatches no further header. Data flits of packets
 whose header has been dispatched keep flowing, so those packets complete. The
 banks then walk their lines, and the flush ends when the last writeback has
-been accepted on the host-memory port. CONTROL bit 0 and STATUS bit 1 then read
-0, and held headers are dispatched. A packet whose completion was accepted
-before the flush ends has all its updates in host memory at the end of the
-flush. A write of 1 to CONTROL while a flush is requested or in progress has no
-further effect.
+been accepted on the host-memory port and no response is held in the fill
+stage. CONTROL bit 0 and STATUS bit 1 then read 0, and held headers are
+dispatched. A packet whose completion was accepted before the flush ends has
+all its updates in host memory at the end of the flush.
 
 Clocks and resets
 -----------------
@@ -520,13 +522,15 @@ one depends on the cycle in which the reset was released. An AXI4-Lite master
 must follow ``reg_clk_phase`` rather than count cycles.
 
 A reset pin may fall and rise at any time, with no relation to the clock, and
-must be held low for at least 16 ``core_clk`` cycles. Its two-stage
-synchronizer puts the domain into reset by the third rising edge of the clock
-of the domain after the pin falls, and out of reset by the third edge after it
-rises. For the register domain this is at most six ``core_clk`` cycles on entry
-and three on exit, because ``reg_clk`` runs on each core edge during the reset.
-Transfers may still happen before the domain is in reset. While it is in reset
-all ready and valid outputs of the domain are low (``in_ready``,
+must be held low for at least 16 ``core_clk`` cycles. The register domain
+enters reset by the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls
+and leaves it by the third edge after it rises. That is at most six
+``core_clk`` cycles on entry and three on exit, because ``reg_clk`` runs on
+each core edge during the reset. The core reset passes one register more after
+its synchronizer, so the core domain enters reset by the fourth ``core_clk``
+edge after ``core_rst_n`` falls and leaves it by the fourth edge after it
+rises. Transfers may still happen before the domain is in reset. While it is
+in reset all ready and valid outputs of the domain are low (``in_ready``,
 ``mem_req_valid``, ``mem_rsp_ready`` and ``cpl_valid`` for the core domain,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
 ``axi_rvalid`` for the register domain). An input offered in the first cycle
@@ -552,9 +556,10 @@ after the reset ends waits for its ready as usual.
      - host memory (writes already accepted are performed), the ID register and
        the AXI4-Lite port, which keeps answering
    * - Register alone
-     - AXI4-Lite transactions in progress, which get no response. A write whose
-       AW and W were both accepted has taken effect. The divider phase
-       restarts.
+     - AXI4-Lite transactions in progress, which get no response. A write
+       takes effect on the edge that raises its response, so a write whose
+       response was raised before the reset has taken effect and any other
+       is lost. The divider phase restarts.
      - all traffic, the cache, the counters and a flush in progress. A register
        reset neither starts nor cancels a flush.
    * - Both
@@ -595,7 +600,7 @@ All bank ports are on ``core_clk``.
      - 1
      - ``core_clk``
      - 450 ps in
-     - synchronized core reset, active low
+     - register copy of the synchronized core reset, active low
    * - ``elem_valid``
      - in
      - 1
@@ -767,7 +772,7 @@ Elements and credits
 
 The top sends at most one element per cycle, with ``elem_valid`` high, and only
 while it holds a credit for the bank. Its credit counter starts at QUEUE_DEPTH
-after reset. The bank pulses ``credit_return`` from a register once for each
+(4) after reset. The bank pulses ``credit_return`` from a register once for each
 element that leaves its queue head, whether it enters the pipeline or is
 appended to the pending table. The top adds a returned credit into the grant of
 the cycle in which it arrives, so the round trip is four cycles and QUEUE_DEPTH
@@ -808,8 +813,10 @@ line that is not waiting for one is discarded and ``ctrl_fill_discard`` pulses.
 Control
 ~~~~~~~
 
-``ctrl_rst_n`` is the synchronized core reset from the top, and the bank may
-register it once more. ``ctrl_flush`` starts a walk in which all valid dirty
+``ctrl_rst_n`` is a register copy of the synchronized core reset, one for each
+bank, released in the same cycle as the copies of the top's units. The bank
+registers it once more before use, so its logic enters and leaves reset one
+cycle after the top. ``ctrl_flush`` starts a walk in which all valid dirty
 lines are written back and all lines invalidated. The top sends it only when no
 packet is in flight. ``ctrl_busy`` is registered and is high whenever the bank
 holds a queued or in-flight element, a pending entry, a queued or unsent memory
@@ -943,7 +950,10 @@ Requests that meet
        until the flush ends
    * - CONTROL
      - a flush request while a flush is requested or in progress
-     - no further effect, one flush runs
+     - no further effect while the flush is requested. Once it is in progress,
+       every bank starts its walk again from the first line. The lines already
+       walked are invalid, so nothing is written back twice and the flush only
+       takes longer
    * - Any register
      - a read and a write outstanding together
      - order free, as AXI4-Lite does not order reads against writes
@@ -970,7 +980,7 @@ The testbench measures these figures and prints them as ``FIGURE`` lines.
    * - ``hit_latency_cycles``
      - one packet alone on a warm line, from the edge on which its last flit is
        accepted to the first cycle with ``cpl_valid`` high
-     - at most 12 (9 planned)
+     - at most 12 (11 as built, 9 planned)
    * - ``one_bank_elements_per_cycle``
      - a run of elements to one bank
      - at least 0.99

@@ -99,11 +99,10 @@ Top level
    * - Unit
      - Contents
    * - Ingress
-     - flit register beside the west pins, two skid entries, ``in_ready`` from
-       a register
+     - flit register beside the west pins, ``in_ready`` from a register, bank
+       hash of each lane
    * - Dispatch window
-     - four flits (the two skid entries, the dispatch register and one more),
-       bank hash of each lane, one arbiter per bank
+     - four hashed flits, one arbiter and one element register per bank
    * - Credit counters
      - one per bank, QUEUE_DEPTH credits after reset
    * - Crossbar registers
@@ -128,29 +127,37 @@ Top level
    * - Clock divider
      - toggle register and clock gate that make ``reg_clk``
    * - Reset synchronizers
-     - two stages for each reset pin, in the domain of that reset
+     - two stages for each reset pin, in the domain of that reset, and a
+       register copy of the core reset for each unit and each bank
 
 Ingress and dispatch
 ~~~~~~~~~~~~~~~~~~~~
 
 The ingress registers each flit next to the pins. ``in_ready`` is driven
-straight from a register to meet its 650 ps output budget, so one more flit can
-arrive after the ingress decides to stop, and two skid entries hold it. Flits
-wait in a dispatch window of four flits, where each lane is hashed to its bank.
-The arbiter of each bank takes at most one element per cycle. It serves the
-oldest flit in the window that still holds an element for its bank, and within
-that flit it takes the lanes round-robin. An element can therefore be passed by
-at most three later ones, and an element of a later flit does not pass an
-element of an earlier flit in the same bank. Flits leave the window in order,
-once all their elements have been taken.
+straight from a register to meet its 650 ps output budget, so it is decided a
+cycle ahead. The ready register counts the window entries in use, the flit in
+the pin register and the flit that may still arrive at the next edge, and it
+rises only while all of them fit in the window. No skid entries are needed.
+
+The bank of each lane is hashed from the pin register in a cycle of its own,
+and the flit is written with its lane banks into a dispatch window of four
+flits. The 19-input XOR fold of the hash and the arbitration over 16 sources
+did not fit one cycle together. The arbiter of each bank takes at most one
+element per cycle. It serves the oldest flit in the window that still holds an
+element for its bank, and within that flit it takes the lanes round-robin. An
+element can therefore be passed by at most three later ones, and an element of
+a later flit does not pass an element of an earlier flit in the same bank.
+Flits leave the window in order, one cycle after their last element has been
+taken.
 
 Holding only one flit until its four elements are taken gives about 0.6 flit
 per cycle for uniformly scattered hits (1.65 cycles per flit on average). The
 four-flit window brings this to about 0.9, and sustained hits spread evenly
 across the banks run at one flit per cycle.
 
-A granted element is registered in the crossbar register beside its bank and
-enters the bank input queue on the next edge.
+A granted element is registered in the element register of its bank in the
+dispatch unit, then in the crossbar register beside the bank, and enters the
+bank input queue on the next edge.
 
 Credits and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,9 +191,36 @@ depth of 3 gives 0.75. Each register that floorplanning adds on the element or
 credit route lengthens the round trip by one cycle and raises this minimum by
 one. Entries beyond the round trip absorb stalls inside the bank (fill bubbles,
 replays and readouts) while the window keeps serving other banks. QUEUE_DEPTH
-is planned at 8, and 4 to 12 is accepted. It is the main area lever of the bank
-(128 bits an entry) and is set after the first synthesis to bring the bank
-nearest its planned size.
+was planned at 8, with 4 to 12 accepted, and was to be set after the first
+synthesis to bring the bank nearest its planned size.
+
+QUEUE_DEPTH is 4 (``amo_pkg``). The first synthesis of the bank measured the
+cost of a queue entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - QUEUE_DEPTH
+     - Cells
+     - Flip-flops
+     - Run
+   * - 8
+     - 33,396
+     - 8,597
+     - bank-synth-1
+   * - 4
+     - 32,009
+     - 8,082
+     - bank-synth-2
+   * - one entry
+     - 347
+     - 129
+     -
+
+Depth 4 is the nearest to the planned 26,000 cells and is still 23% over. It
+equals the round trip, so a run to one bank still drains one element per cycle,
+with no slack for a register added on the element or credit route.
 
 Packet tracker and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,12 +228,34 @@ Packet tracker and completions
 A header takes a free slot. Each element carries its slot to the bank and each
 bank returns at most one retire event per cycle, so the retired count of a slot
 can grow by up to eight in one cycle. When the last flit of a packet has been
-dispatched and the two counts agree, the slot is marked finished and its number
-enters the completion queue. The queue takes one slot per cycle, lowest slot
-first among those finishing together. A slot is freed only when its completion
-is accepted (``cpl_valid`` and ``cpl_ready`` both high). With 16 slots and 16
-queue entries the queue cannot overflow, and a stalled completion port stops
-the ingress once all slots are taken.
+dispatched and the two counts agree, the slot is marked finished. The lowest
+slot among those finishing together is picked and registered, the others wait
+for later cycles, and the picked slot enters the completion queue on the next
+edge, one slot per cycle. A slot is freed only when its completion is accepted
+(``cpl_valid`` and ``cpl_ready`` both high). With 16 slots and 16 queue entries
+the queue cannot overflow, and a stalled completion port stops the ingress once
+all slots are taken.
+
+Late inputs
+~~~~~~~~~~~
+
+``cpl_ready`` (400 ps budget) and the ``credit_return`` of each bank (after its
+crossing of the spine) arrive late in the cycle. Each of them only selects
+between two next states that are formed without it, as the last gate before the
+registers. Before this change run top-place-1 missed by 253 ps on the
+``cpl_ready`` paths and by 213 ps on the credit paths. No placement has been
+run with it yet.
+
+The selects have these effects:
+
+* A dispatch window entry leaves one cycle after its last element is taken.
+  The window count sent to the ingress already subtracts entries that leave at
+  the next edge, so the ingress sees the room as before.
+* The credit is still added into the grant in the cycle it arrives, so the
+  round trip stays four cycles.
+* The tracker's in-flight count (``slots_in_flight``) sees a slot's release one
+  cycle late. This delays a header or the start of a flush by one cycle, and
+  only when they wait for that count.
 
 Memory arbiter
 ~~~~~~~~~~~~~~
@@ -208,9 +264,12 @@ Each bank has one request slot in the top, registered on both sides of the
 boundary. Its free flag drives ``memreq_ready``. The arbiter serves the slots
 round-robin. For a writeback it pulls the two 256-bit beats with ``wb_pull``
 and assembles them into one 512-bit request. Requests of one bank leave in the
-order the bank made them. The host memory is assumed to order a read after an
-earlier accepted write to the same line, which together with the request order
-keeps a re-miss behind its writeback.
+order the bank made them. The bank reloads its request output register only
+when it is empty, so that ``memreq_ready`` drives a single flop. The arbiter
+therefore sends at most one request every two cycles for each bank. The host
+memory is assumed to order a read after an earlier accepted write to the same
+line, which together with the request order keeps a re-miss behind its
+writeback.
 
 The tag of a request is {epoch, bank, way, set}. Responses may return in any
 order and are matched by tag.
@@ -242,10 +301,10 @@ Lyttelton-AMO interface, section Registers.
 A flush writes back all dirty lines and invalidates all lines. Once it is
 requested, the ingress dispatches no further header. The packets in flight
 complete, the top pulses ``ctrl_flush`` to the banks, each bank walks its 64
-lines, and the flush ends when all banks are idle and no memory request is
-pending in the arbiter or on the port. Stopping at a header rather than at the
-next flit lets a packet that is already being dispatched complete, which it
-must do before the walk can start.
+lines, and the flush ends when all banks are idle, no memory request is pending
+in the arbiter or on the port, and no response waits in the fill stage.
+Stopping at a header rather than at the next flit lets a packet that is already
+being dispatched complete, which it must do before the walk can start.
 
 Bank
 ----
@@ -257,7 +316,8 @@ Bank
    * - Unit
      - Contents
    * - Input queue
-     - QUEUE_DEPTH entries of {tag, set, word, operand, opcode, slot}
+     - QUEUE_DEPTH (4) entries of {tag, set, word, operand, opcode, slot},
+       the head register being one of them
    * - Tags
      - 64 lines of {tag, valid, dirty, busy} in flip-flops, 16 sets of 4 ways,
        tree pseudo-LRU per set
@@ -289,9 +349,9 @@ Pipeline
    * - Stage
      - Work
    * - S0
-     - compares the tag at the queue head with the four ways of its set,
-       presents the read address of the data macros, and sends the head on to
-       S1, appends it to the pending table, or holds it
+     - compares the tag at the queue head with the tag copies of the lookup
+       set, presents the read address of the data macros, and sends the head
+       on to S1, appends it to the pending table, or holds it
    * - S1
      - registers the read data of the macros and compares the word address with
        the three newest results
@@ -300,6 +360,17 @@ Pipeline
        the result and the retire event
    * - S3
      - writes the result into the data macro
+
+S0 does not read the tags from the 64 entries. Four registers hold copies of
+the tags of the lookup set, loaded in the cycle before from the set that is
+looked up next. That is the set of the queue head, of the next queue entry, or
+of ``elem_set`` when an element arrives at an empty queue. A tag installed into
+that set in the same cycle is written into its copy as well. The valid, dirty
+and busy bits and the pseudo-LRU bits are few, so they are read from their
+arrays through the registered lookup set. The set decode and the 51-bit way
+multiplexers were on the worst paths of runs bank-place-2 and bank-place-3.
+After the change the worst paths of runs bank-place-4 and bank-place-5 start at
+the ``elem_set`` port and end in the copies.
 
 A hit on a line that is not busy enters S1 and sets the dirty bit of the line
 in the same cycle. Setting it in S0 rather than at S3 matters because a victim
@@ -342,11 +413,17 @@ victim way, writes the new tag and marks the line busy. The victim is an
 invalid way that is not busy if the set has one, and otherwise the way that the
 pseudo-LRU tree picks among ways that are not busy.
 
+Every line is brought in by a miss, and the first replay after its fill sets
+the dirty bit before the line stops being busy. A valid line that is not busy
+is therefore always dirty, and every eviction of a valid line writes back. The
+bank models found this and check it (chapter *Model checking of the bank*,
+section Decisions).
+
 For a dirty victim the writeback request enters the request queue in the same
 cycle, ahead of the read for the new line, so a later miss to the victim
 address queues behind the writeback. The victim data is read out into the
 writeback buffer in two cycles of four macro reads, once all older operations
-on that line has left S3. The readout uses the read ports, so S0 starts nothing
+on that line have left S3. The readout uses the read ports, so S0 starts nothing
 in those two cycles. A request is presented to the top only when it reaches the
 head of the queue, and a writeback only once its buffer is full. The buffer is
 free again after the second ``wb_pull``.
@@ -394,7 +471,7 @@ Ordering rules
 
 * Updates to one word apply in the order their flits were accepted at the
   ingress. Within one flit the order is free, since the elements of a flit
-  belongs to one packet and one opcode, and the four opcodes are commutative
+  belong to one packet and one opcode, and the four opcodes are commutative
   and associative.
 * The window does not let an element of a later flit pass one of an earlier
   flit in the same bank. The bank input queue is in order, and a busy line
@@ -419,26 +496,32 @@ Latency budget for a hit
    * - 0
      - last flit registered at the ingress
    * - 1
-     - dispatch (hash, bank arbitration)
+     - bank hash, flit written into the dispatch window
    * - 2
-     - crossbar register beside the bank
+     - grant, element register of the bank in the dispatch unit
    * - 3
-     - bank input queue
+     - crossbar register beside the bank
    * - 4
-     - S0, read address at the macro
+     - bank input queue head, tag copies of its set
    * - 5
-     - S1, read data registered
+     - S0, read address at the macro
    * - 6
-     - S2, result and retire event registered
+     - S1, read data registered
    * - 7
-     - retire event registered in the top
+     - S2, result and retire event registered
    * - 8
-     - slot counts updated
+     - retire event registered in the top
    * - 9
+     - slot counts updated
+   * - 10
+     - lowest finishing slot picked and registered
+   * - 11
      - completion registered, ``cpl_valid`` high
 
-The budget is 9 cycles against a requirement of 12, which leaves three cycles
-for registers that floorplanning adds to the longest routes.
+A hit takes 11 cycles against a requirement of 12. The plan had 9. The two
+added stages are the hash cycle after the ingress pin register (edge 1) and the
+registered slot pick before the completion register (edge 10). One cycle is
+left for a register that floorplanning may add on the longest routes.
 
 Clocks and resets
 -----------------
@@ -468,11 +551,18 @@ as its enable, whatever phase the divider takes after a register reset.
 All registers use a synchronous reset, because ASAP7 has no scan flip-flop with
 an asynchronous reset. Only control registers are reset, and wide datapath
 registers are not. Each reset pin enters a two-stage synchronizer in its domain
-(``core_rst_n`` on ``core_clk``, ``reg_rst_n`` on ``reg_clk``). The bank takes
-the synchronized core reset on ``ctrl_rst_n`` and may register it once more. No
-port accepts a transfer while the logic behind it is in reset, so each ready or
-valid output is the AND of its register and the inverse of the synchronized
-reset of its domain.
+(``core_rst_n`` on ``core_clk``, ``reg_rst_n`` on ``reg_clk``). The
+synchronized core reset reaches each unit of the top, and the ``ctrl_rst_n`` of
+each bank, through a register copy of its own, so no single flop drives them
+all. The copies are released in the same cycle. The bank registers
+``ctrl_rst_n`` once more before use.
+
+No port accepts a transfer while the logic behind it is in reset. Each ready or
+valid output is the AND of its register and the inverse of the reset of its
+unit, with one exception. ``in_ready`` is a register with no gate after it,
+because of its 650 ps output budget. It is cleared straight from the
+synchronizer output, one cycle before the ingress's own reset copy takes
+effect, so it is already low when the logic behind it enters reset.
 
 A core reset alone clears the caches (dirty data is discarded), the queues, the
 pending tables, the packet slots and the event counters, cancels a flush in
@@ -480,7 +570,7 @@ progress, and toggles the epoch when it is released. The register block keeps
 its contents and keeps answering on AXI4-Lite. A register reset alone restores
 the register block and the clock divider and leaves traffic and the counters
 untouched. Both resets together also clear the epoch. The behaviour seen at the
-ports is listed in the Lyttelton-AMO interface, section Resets.
+ports is listed in the Lyttelton-AMO interface, section Clocks and resets.
 
 Scan
 ----
@@ -494,9 +584,10 @@ shift on ``core_clk``. The scan ports are not registered, because a
 scan-replaced register would then sit in the path of the scan enable.
 
 With about 7,600 flip-flops per bank and about 6,000 in the top, the chains
-hold about 67,000 flip-flops, or about 4,200 each. At the 100 MHz shift clock
-one load takes about 42 us. These figures are planned and follow the first
-synthesis.
+were planned to hold about 67,000 flip-flops, or about 4,200 each, and one load
+to take about 42 us at the 100 MHz shift clock. At the measured 8,301 a bank
+(run bank-place-5) and 8,594 in the top (run top-synth-1) they hold about
+75,000, or about 4,700 each, and one load takes about 47 us.
 
 Scan flip-flops are swapped in after synthesis by a script in the flow, because
 the stock scan insertion fails on ASAP7.
@@ -505,9 +596,9 @@ Partitions and floorplan
 ------------------------
 
 The top is a rectangle. The banks stand in two rows of four about a horizontal
-spine that holds the top-level logic, with channels of at most 12 um between
-banks. The lower row uses the same master mirrored about the x axis, so the
-pins of all banks face the spine.
+spine that holds the top-level logic. The upper row (banks 0 to 3, west to
+east) is placed in R0, and the lower row (banks 4 to 7) uses the same master
+mirrored about the x axis (MX), so the pins of all banks face the spine.
 
 Bank size
 ~~~~~~~~~
@@ -516,7 +607,7 @@ Bank size
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
+   * - Item (planned)
      - Area (um2)
    * - 7,600 scan flip-flops at 0.36 um2 (``SDFHx1``)
      - 2,770
@@ -533,28 +624,87 @@ Bank size
    * - Total placed area
      - about 6,700
 
-At 52% utilization (cells, taps and macros over the core) this needs 6,700 /
-0.52 = 12,900 um2. The bank is planned at 160 x 80 um (12,800 um2), about twice
-as wide as deep. The flip-flops and macros alone already take 32% of it. The
-final size is set from the first synthesis.
+At 52% utilization (cells, taps and macros over the core) the plan needed
+6,700 / 0.52 = 12,900 um2 and set the bank at 160 x 80 um, about twice as wide
+as deep.
 
-The bank has about 1,000 signal pins, all on its spine edge on M5. A 160 um
-edge holds 3,330 M5 tracks at the 48 nm pitch, which is one pin per three
-tracks. The five macros stand along the far edge, paired so that their pin
-edges face a common channel toward the logic. The queue and the S0 logic sit
-near the pins, and the pipeline between the macros and the tags. Register
-groups that load together (a tag entry, a pending entry, a queue entry, the
-fill and writeback registers) are clock-gated, so they need no enable
-multiplexers.
+The bank as built was sized from the placed cell area at QUEUE_DEPTH 4. Run
+bank-place-2 placed 1.19 times the synthesized cell area (scan flip-flops and
+repair), which gives about 5,330 um2 of cells, 1,358 um2 of macros and 72 um2
+of taps, and 6,760 / 0.52 = 13,000 um2 of core.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As built
+   * - Die
+     - 163.134 x 82.89 um
+   * - Core
+     - 160.974 x 80.73 um (2,981 sites by 299 rows), 1.08 um inside the die
+   * - Macros
+     - flush with the north edge of the core
+   * - Signal pins
+     - south edge, M5, one every third track
+
+West to east the macros are the operand macro (``fakeregfile_64x64``, MY) and
+two pairs of data macros (MY and R0). The pin edges of each pair face a common
+channel of 12.96 um, the backs of the two pairs stand together in the middle,
+and the operand macro faces the back of the first pair across a channel of its
+own. Each channel carries a partial placement blockage (50% density) during
+global placement, so that room is left for the macro pins. The blockages are
+removed before detailed placement, because the detailed placer takes every
+blockage as hard (run bank-place-1).
+
+The bank has 1,000 signal pins. A 160 um edge holds 3,330 M5 tracks at the
+48 nm pitch, which is one pin per three tracks. The pins are centred on the
+south edge in the order the spine carries them: elements and credit, fill,
+clock, writeback, requests, retire, control and scan. The queue and the S0
+logic sit near the pins, and the pipeline between the macros and the tags.
+Register groups that load together (a tag entry, a pending entry, a queue
+entry, the fill and writeback registers) are clock-gated, so they need no
+enable multiplexers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Placed, slow corner, ideal clock
+     - Value
+     - Run
+   * - worst setup slack
+     - -4.5 ps
+     - bank-place-5
+   * - utilization
+     - 51.7%
+     - bank-place-5
+   * - SLVT share of cells
+     - 10.3%
+     - bank-place-3
+
+The clock tree is not built yet. The first attempt stopped in hold repair at
+the data macros' write data pins (run bank-cts-1).
 
 Die and spine
 ~~~~~~~~~~~~~
 
-Four banks of 160 um and three channels of 12 um give 4 x 160 + 3 x 12 = 676
-um, so the die is about 680 um wide.
+The plan gave a die about 680 um wide (four banks of 160 um and three channels
+of 12 um) and a spine of 90 um, which made the die about 680 x 250 um.
 
-The height of the spine is set by the routing along it. At its busiest point,
-near the middle, it carries:
+The top runs so far (top-floorplan-1, top-place-1 and top-place-2) used a
+planned bank abstract of 160 x 80 um, so their die is an estimate. It is
+680.40 x 232.47 um, with the core 1.08 um inside. Bank x positions are snapped
+to 0.432 um, the common multiple of the site and the M5 track pitch, which
+leaves channels of 9.78 to 10.21 um. The spine runs from y = 81.08 to
+151.20 um (70.1 um) and holds 251 rows, and the die has rows nowhere else. With
+the bank as built the same rules give a die of about 693 x 238 um.
+
+The height of the spine is set by the routing along it. The busiest
+cross-section is between the first and second bank columns:
 
 .. list-table::
    :header-rows: 1
@@ -562,54 +712,72 @@ near the middle, it carries:
 
    * - Route
      - Wires
-   * - four element lanes eastward (128 bits, opcode, slot and valid each)
-     - about 540
-   * - fill broadcast both ways from the middle (data, index, per-bank valid
-       and credit)
-     - about 530
-   * - writeback beats toward the arbiter in the middle (distributed mux)
-     - about 260
-   * - requests of four banks toward the arbiter
-     - about 260
+   * - element ports of six banks (6 x 129)
+     - 774
+   * - fill broadcast westward
+     - 520
+   * - writeback beats of two banks
+     - 256
+   * - request ports of two banks
+     - 128
    * - retire events, credits and control
-     - about 80
+     - 24
+   * - other signals
+     - about 50
    * - Total
-     - about 1,670
+     - about 1,750
 
-The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 =
-36.4 tracks per um. Taking half of them for these buses, since the rest carries
-local routing and the M6 power straps, gives about 18 per um, so the spine
-needs 1,670 / 18 = 93 um. The spine is planned at 90 um, which makes the die
-about 680 x 250 um. The 17,000 cells of the top take about 3,500 um2, only 6%
-of the spine, so routing and not placement sets its height. The figure is
-planned and is set after placement.
+The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 and 15.6
+tracks per um. The M6 power straps take about 7% of M6, which leaves 35.3
+tracks per um, and at 75% use the buses get 26.5 wires per um. They need
+1,750 / 26.5 = 66 um, and the 1.08 um keep-outs from the bank pin edges on both
+sides bring this to 68.2 um. The spine is set at 70.2 um (``SPINE_HEIGHT``).
+The top's cells fill only about 17% of the spine rows (16.7% in run
+top-place-1, 17.7% in run top-place-2), so routing and not cell area sets the
+height. The spine has not been globally routed yet, so the 75% use is still
+an assumption.
 
 The spine carries the element lanes eastward from the ingress, the fill
 broadcast both ways from the middle, and the writeback beats as a distributed
-multiplexer toward the arbiter in the middle. The register block and the packet
-tracker sit at the east end, next to the completion and AXI4-Lite pins.
+multiplexer toward the arbiter in the middle. The completion queue is held in
+a region at the east end of the spine during global placement, next to the
+completion pins. The packet tracker is left to the placer, because holding it
+there too stretched its one-cycle paths from the ingress across the die (run
+top-place-2).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 10 65
 
    * - Edge
+     - Layer
      - Pins
-   * - West
-     - ``in_*``
+   * - West, within the spine
+     - M4
+     - ``in_*``, ``scan_in``, ``scan_en``, ``scan_mode``
+   * - East, within the spine
+     - M4
+     - ``cpl_*``, ``axi_*``, ``reg_clk_phase``, ``reg_rst_n``, ``scan_out``
    * - North, middle half
-     - ``mem_*``
-   * - East
-     - ``cpl_*``, ``axi_*``, ``reg_clk_phase``
-   * - Bank spine edge
-     - all bank signal pins, on M5
+     - M7
+     - 524 response pins (``mem_rsp_*``) over x = 170 to 339 um, 583 request
+       pins (``mem_req_*``) over x = 341 to 510 um
+   * - South, centre
+     - M7
+     - ``core_clk``, ``core_rst_n``
+   * - Bank, south edge
+     - M5
+     - all bank signal pins
 
-The clock, reset and scan pins are placed by the floorplan script near their
-loads. A bank routes on M1 to M5 and leaves M6 and M7 free. The top routes up
-to M7, and the host-memory buses cross the upper row of banks on M6 and M7.
+``core_clk`` and ``core_rst_n`` enter at the centre of the south edge, so the
+clock tree starts at the middle of the spine. A script of the flow spreads the
+north and south pins over the M7 tracks that the straps leave free, because
+``place_pins`` refused the response group there (run top-floorplan-1). A bank
+routes on M1 to M5 and leaves M6 and M7 free. The top routes up to M7, and the
+host-memory buses cross the upper row of banks on M6 and M7.
 
 Boundary registers
 ~~~~~~~~~~~~~~~~~~
@@ -630,10 +798,36 @@ repair within the hold-buffer cap.
 Power grid and IR drop
 ----------------------
 
-Each bank has M1 and M2 rails and M4 and M5 straps, with its power pins on M5.
-The top adds M6 and M7 straps over the whole die, connected to the banks' M5
-pins, and gives the spine logic rails and lower straps. The supply pins of the
-block are on M7.
+Each bank has M1 and M2 rails and M5 straps (0.12 um wide, 5.4 um pitch), with
+its power pins on M5. The planned M4 core straps were dropped, because pdngen
+could not join the M2 rails to M5 through them (PDN-0179, run bank-pdn-m4). M4
+carries power only as the register files' own supply bars, which the M5 straps
+cross.
+
+.. list-table:: Top grid
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Layer
+     - Straps
+     - Extent
+   * - M1, M2
+     - rails at 0.54 um pitch
+     - spine
+   * - M5
+     - 0.12 um wide, 10.8 um pitch
+     - spine
+   * - M6
+     - 0.288 um wide, 10.8 um pitch
+     - whole die
+   * - M7
+     - 0.544 um wide, 21.6 um pitch, supply pins
+     - whole die
+
+M6 reaches the banks' M5 supply pins through a macro grid. The M6 to M7 vias
+are given a cut pitch of 0.078 um, because pdngen's default via array breaks
+the cut spacing of the deck. The deck's V6 spacing check has not been run on
+the result (run top-floorplan-1).
 
 The drops in a bank and in the top add, so the 3% per rail is split into 1%
 inside a bank, measured from its M5 pins, and 2% in the top, measured from the
@@ -641,32 +835,52 @@ M7 pins of the block to the bank pins and the spine cells. The top grid carries
 the larger share because it feeds eight banks through long straps. Macro power
 is taken as 4 mW for each ``fakeregfile_128x64`` and 3 mW for each
 ``fakeregfile_64x64``, which is 4 x 4 + 3 = 19 mW per bank and 152 mW for the
-die. Logic power comes from the activity of the workload run.
+die. Logic power comes from the activity of the workload run. The drop of
+neither grid has been measured yet.
 
 Sizes
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 25 40
+   :widths: 25 15 20 15 25
 
    * - Level
      - Cells (planned)
+     - Cells (first synthesis)
+     - Flip-flops
      - Macros
    * - ``amo_bank``
      - 26,000
+     - 32,009 (bank-synth-2)
+     - 8,082
      - 4 x ``fakeregfile_128x64``, 1 x ``fakeregfile_64x64``
    * - ``lyttelton_amo`` own logic
      - 17,000
+     - 37,156 (top-synth-1)
+     - 8,594
      - none
    * - Total
      - 225,000
+     - about 293,000
+     - about 73,000
      - 40
 
-The total is 8 x 26,000 + 17,000 = 225,000 cells. These figures are planned.
-Measured counts from synthesis and placement will replace them. The sign-off
-limits carry 52,000 cells for the bank and 34,000 for the netlist of the top as
-their planned size, twice the estimates above.
+The planned total is 8 x 26,000 + 17,000 = 225,000 cells. The sign-off limits
+carry 52,000 cells for the bank and 34,000 for the netlist of the top as their
+planned size, twice the estimates above. The top's measured count is within
+the 51,000 (1.5 times 34,000) that the limits allow.
+
+The bank has more flip-flops than the plan's 7,600 (the pipeline registers, the
+request queue and its output register, and the waiting and ready bits of each
+line), and about 4,900 of its cells are inverters, because every flop is the
+QN-only ``DFFHQNx1`` (``DFFHQx4`` has no scan twin).
+
+The top is 2.2 times its plan. The dispatch window gives the element register
+of each bank 16 possible sources (four flits of four lanes), which makes the
+dispatch about 14,500 cells. Most of its flip-flops are in the dispatch window
+and registers (3,215), the fill stage (1,585), the memory arbiter (1,108), the
+crossbar registers (1,032), the tracker (684) and the ingress (529).
 
 Port timing budgets
 -------------------
