@@ -32,7 +32,22 @@
     "top": "amo_tb",
     "files": [
       "rtl/amo_sync.sv",
+      "rtl/amo_reset_sync.sv",
+      "rtl/amo_clock_divider.sv",
+      "rtl/amo_ingress.sv",
+      "rtl/amo_dispatch.sv",
+      "rtl/amo_crossbar.sv",
+      "rtl/amo_tracker.sv",
+      "rtl/amo_completion_queue.sv",
+      "rtl/amo_mem_arbiter.sv",
+      "rtl/amo_fill_stage.sv",
+      "rtl/amo_flush_control.sv",
+      "rtl/amo_event_counters.sv",
+      "rtl/amo_regs.sv",
       "rtl/lyttelton_amo.sv",
+      "tb/amo_ref_model.sv",
+      "tb/amo_stimulus.sv",
+      "tb/amo_host_memory.sv",
       "tb/amo_tb.sv"
     ],
     "inc": [],
@@ -40,7 +55,17 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scattered",
+      "+test=latency",
+      "+test=one_bank",
+      "+test=misses",
+      "+test=opcodes",
+      "+test=resets",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=review",
+      "+test=axi"
     ]
   },
   "spec": "doc/specification.rst",

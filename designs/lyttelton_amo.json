@@ -52,13 +52,26 @@
   "bench": {
     "top": "amo_tb",
     "files": [
+      "tb/amo_ref_model.sv",
+      "tb/amo_stimulus.sv",
+      "tb/amo_host_memory.sv",
       "tb/amo_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scattered",
+      "+test=latency",
+      "+test=one_bank",
+      "+test=misses",
+      "+test=opcodes",
+      "+test=resets",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=review",
+      "+test=axi"
     ]
   },
   "spec": "doc/specification.rst",

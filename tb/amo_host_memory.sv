@@ -1,0 +1,251 @@
+module amo_host_memory
+  import amo_ref_model::*;
+(
+  input  logic          clock,
+  input  logic          enable,
+  input  logic          quiet,
+  input  logic [63:0]   cycle,
+
+  input  logic          req_valid,
+  output logic          req_ready,
+  input  logic          req_write,
+  input  logic [57:0]   req_addr,
+  input  logic [9:0]    req_tag,
+  input  logic [511:0]  req_data,
+
+  output logic          rsp_valid,
+  input  logic          rsp_ready,
+  output logic [9:0]    rsp_tag,
+  output logic [511:0]  rsp_data
+);
+
+  typedef struct {
+    logic [57:0] line;
+    logic [9:0] tag;
+    logic [511:0] data;
+    longint due;
+    longint accepted;
+    bit stale;
+  } read_entry;
+
+  // behaviour, set by the testbench
+  int ready_percent;
+  int gap_percent;
+  int min_latency;
+  int max_latency;
+  bit oldest_first;
+  bit hold;
+
+  read_entry pool [$];
+  read_entry presented;
+
+  // epoch of the requests, learned after a reset of both domains
+  bit epoch_known;
+  bit epoch;
+
+  // line ownership by the block, for the order checks
+  bit held [logic [57:0]];
+  bit dirty [logic [57:0]];
+  longint last_read [logic [57:0]];
+  longint last_write [logic [57:0]];
+  int open_reads [logic [57:0]];
+
+  // counts since the last core reset
+  int unsigned reads;
+  int unsigned writes;
+  int unsigned stale_delivered;
+  int unsigned total_reads;
+  int unsigned total_writes;
+  int unsigned failures;
+
+  // last request, for the hold check
+  logic last_valid;
+  logic last_ready;
+  logic last_write_flag;
+  logic [57:0] last_addr;
+  logic [9:0] last_tag;
+  logic [511:0] last_data;
+
+  initial begin
+    ready_percent = 100;
+    gap_percent = 0;
+    min_latency = 4;
+    max_latency = 20;
+    oldest_first = 0;
+    hold = 0;
+    epoch_known = 0;
+    epoch = 0;
+    reads = 0;
+    writes = 0;
+    stale_delivered = 0;
+    total_reads = 0;
+    total_writes = 0;
+    failures = 0;
+    last_valid = 0;
+    last_ready = 0;
+    last_write_flag = 0;
+    last_addr = '0;
+    last_tag = '0;
+    last_data = '0;
+    req_ready = 0;
+    rsp_valid = 0;
+    rsp_tag = '0;
+    rsp_data = '0;
+  end
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 20)
+      $display("BENCH FAIL cycle %0d host memory: %s", cycle, message);
+  endfunction
+
+  function automatic void configure(int ready, int gaps, int shortest, int longest, bit in_order);
+    ready_percent = ready;
+    gap_percent = gaps;
+    min_latency = shortest;
+    max_latency = longest;
+    oldest_first = in_order;
+  endfunction
+
+  function automatic bit idle();
+    return pool.size() == 0 && !rsp_valid;
+  endfunction
+
+  function automatic int outstanding();
+    return pool.size() + (rsp_valid ? 1 : 0);
+  endfunction
+
+  // a completed packet updated this line with an element taken at element_cycle
+  function automatic void note_applied(logic [57:0] line, longint element_cycle);
+    if (held.exists(line) && held[line] && last_read[line] < element_cycle)
+      dirty[line] = 1;
+  endfunction
+
+  // the block discarded its lines and moved to a new epoch
+  function automatic void core_reset_released(bit both_domains);
+    for (int index = 0; index < pool.size(); index++)
+      pool[index].stale = 1;
+    if (rsp_valid)
+      presented.stale = 1;
+    if (both_domains)
+      epoch_known = 0;
+    else
+      epoch = !epoch;
+    held.delete();
+    dirty.delete();
+    open_reads.delete();
+    reads = 0;
+    writes = 0;
+    stale_delivered = 0;
+  endfunction
+
+  function automatic int pick_response();
+    int chosen;
+    chosen = -1;
+    for (int index = 0; index < pool.size(); index++) begin
+      if (pool[index].due <= longint'(cycle)) begin
+        if (chosen < 0)
+          chosen = index;
+        else if (!oldest_first && $urandom_range(1) == 1)
+          chosen = index;
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic void accept_request();
+    logic [57:0] line;
+    read_entry entry;
+    line = req_addr;
+    if (req_tag[8:6] != line_bank(line))
+      fail($sformatf("request for line %h carries bank %0d in its tag, the line hashes to bank %0d", line, req_tag[8:6], line_bank(line)));
+    if (req_tag[3:0] != line_set(line))
+      fail($sformatf("request for line %h carries set %0d in its tag, expected %0d", line, req_tag[3:0], line_set(line)));
+    if (!epoch_known) begin
+      epoch_known = 1;
+      epoch = req_tag[9];
+    end else if (req_tag[9] != epoch) begin
+      fail($sformatf("request for line %h carries epoch %0d, expected %0d", line, req_tag[9], epoch));
+    end
+
+    if (req_write) begin
+      if (!held.exists(line) || !held[line])
+        fail($sformatf("writeback of line %h, which the block has not read since its last writeback or core reset", line));
+      if (open_reads.exists(line) && open_reads[line] > 0)
+        fail($sformatf("writeback of line %h while its read is still outstanding", line));
+      host_write(line, req_data);
+      held[line] = 0;
+      dirty[line] = 0;
+      last_write[line] = longint'(cycle);
+      writes++;
+      total_writes++;
+    end else begin
+      if (open_reads.exists(line) && open_reads[line] > 0)
+        fail($sformatf("second read of line %h while its first read is outstanding", line));
+      if (dirty.exists(line) && dirty[line])
+        fail($sformatf("read of line %h before the writeback of its updated copy (read overtook writeback)", line));
+      entry.line = line;
+      entry.tag = req_tag;
+      entry.data = host_read(line);
+      entry.accepted = longint'(cycle);
+      entry.due = longint'(cycle) + longint'($urandom_range(max_latency, min_latency));
+      entry.stale = 0;
+      pool.push_back(entry);
+      held[line] = 1;
+      last_read[line] = longint'(cycle);
+      open_reads[line] = (open_reads.exists(line) ? open_reads[line] : 0) + 1;
+      reads++;
+      total_reads++;
+    end
+  endfunction
+
+  always @(posedge clock) begin
+    if (enable) begin
+      // requests
+      if (req_valid && req_ready)
+        accept_request();
+      if (last_valid && !last_ready && !quiet) begin
+        if (!req_valid)
+          fail("mem_req_valid dropped before mem_req_ready");
+        else if (req_write != last_write_flag || req_addr != last_addr || req_tag != last_tag || (req_write && req_data != last_data))
+          fail("request changed while mem_req_valid was high and mem_req_ready low");
+      end
+      last_valid <= req_valid;
+      last_ready <= req_ready;
+      last_write_flag <= req_write;
+      last_addr <= req_addr;
+      last_tag <= req_tag;
+      last_data <= req_data;
+      req_ready <= ($urandom_range(99) < ready_percent);
+
+      // responses
+      if (rsp_valid && rsp_ready) begin
+        if (presented.stale)
+          stale_delivered++;
+        else if (open_reads.exists(presented.line) && open_reads[presented.line] > 0)
+          open_reads[presented.line] = open_reads[presented.line] - 1;
+        rsp_valid <= 0;
+      end
+      if (!rsp_valid || rsp_ready) begin
+        int chosen;
+        chosen = -1;
+        if (!hold && $urandom_range(99) >= gap_percent)
+          chosen = pick_response();
+        if (chosen >= 0) begin
+          presented = pool[chosen];
+          pool.delete(chosen);
+          rsp_valid <= 1;
+          rsp_tag <= presented.tag;
+          rsp_data <= presented.data;
+        end else begin
+          rsp_valid <= 0;
+        end
+      end
+    end else begin
+      req_ready <= 0;
+      rsp_valid <= 0;
+      last_valid <= 0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1649 @@
+module amo_tb;
+  import amo_ref_model::*;
+  import amo_stimulus::*;
+
+  // clock, resets and cycle count
+  real period_ns;
+  logic core_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+  logic [63:0] cycle;
+  bit started;
+
+  // ports
+  logic          in_valid;
+  logic          in_ready;
+  logic [511:0]  in_data;
+  logic          in_last;
+  logic          mem_req_valid;
+  logic          mem_req_ready;
+  logic          mem_req_write;
+  logic [57:0]   mem_req_addr;
+  logic [9:0]    mem_req_tag;
+  logic [511:0]  mem_req_data;
+  logic          mem_rsp_valid;
+  logic          mem_rsp_ready;
+  logic [9:0]    mem_rsp_tag;
+  logic [511:0]  mem_rsp_data;
+  logic          cpl_valid;
+  logic          cpl_ready;
+  logic [15:0]   cpl_id;
+  logic [1:0]    cpl_status;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [11:0]   axi_awaddr;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [31:0]   axi_wdata;
+  logic [3:0]    axi_wstrb;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [1:0]    axi_bresp;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [11:0]   axi_araddr;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [31:0]   axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          reg_clk_phase;
+  logic          scan_en;
+  logic          scan_mode;
+  logic [15:0]   scan_in;
+  logic [15:0]   scan_out;
+
+  lyttelton_amo dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_last       (in_last),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_write (mem_req_write),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_tag   (mem_req_tag),
+    .mem_req_data  (mem_req_data),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_ready (mem_rsp_ready),
+    .mem_rsp_tag   (mem_rsp_tag),
+    .mem_rsp_data  (mem_rsp_data),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_id        (cpl_id),
+    .cpl_status    (cpl_status),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .reg_clk_phase (reg_clk_phase),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // a request or response can be cut by a core reset, so the hold checks pause around one
+  logic core_quiet;
+
+  amo_host_memory u_memory (
+    .clock     (core_clk),
+    .enable    (started),
+    .quiet     (core_quiet),
+    .cycle     (cycle),
+    .req_valid (mem_req_valid),
+    .req_ready (mem_req_ready),
+    .req_write (mem_req_write),
+    .req_addr  (mem_req_addr),
+    .req_tag   (mem_req_tag),
+    .req_data  (mem_req_data),
+    .rsp_valid (mem_rsp_valid),
+    .rsp_ready (mem_rsp_ready),
+    .rsp_tag   (mem_rsp_tag),
+    .rsp_data  (mem_rsp_data)
+  );
+
+  reference_model model;
+  string test_name;
+  string waiting_for;
+  int unsigned failures;
+  int unsigned watchdog_cycles;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 30)
+      $display("BENCH FAIL test %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  task automatic abort(string message);
+    $display("BENCH FAIL test %s cycle %0d: %s", test_name, cycle, message);
+    $fatal(1, "BENCH FAIL test %s stopped", test_name);
+  endtask
+
+  // clock from +period_ns
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) core_clk = !core_clk;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (cycle > 64'(watchdog_cycles))
+      abort($sformatf("watchdog after %0d cycles, waiting for %s", cycle, waiting_for));
+  end
+
+  // pins follow the requests at the next clock edge, so the sequence sets them between edges
+  bit core_reset_request;
+  bit reg_reset_request;
+  bit ingress_hold_request;
+  bit axi_hold_request;
+
+  always @(posedge core_clk) begin
+    core_rst_n <= !core_reset_request;
+    reg_rst_n <= !reg_reset_request;
+    ingress_hold <= ingress_hold_request;
+    axi_hold <= axi_hold_request;
+  end
+
+  // synchronizers as the specification places them, to know when each domain is in reset;
+  // the core reset passes one register more after its synchronizer
+  logic core_sync1;
+  logic core_sync2;
+  logic core_sync3;
+  logic reg_sync1;
+  logic reg_sync2;
+  logic reg_sync2_last;
+  int core_released_for;
+  int reg_released_for;
+  logic phase_last;
+
+  always @(posedge core_clk) begin
+    core_sync1 <= core_rst_n;
+    core_sync2 <= core_sync1;
+    core_sync3 <= core_sync2;
+    if (reg_clk_phase || !reg_sync2) begin
+      reg_sync1 <= reg_rst_n;
+      reg_sync2 <= reg_sync1;
+    end
+    reg_sync2_last <= reg_sync2;
+    core_released_for <= core_sync3 ? core_released_for + 1 : 0;
+    reg_released_for <= reg_sync2 ? reg_released_for + 1 : 0;
+    phase_last <= reg_clk_phase;
+  end
+
+  assign core_quiet = !core_rst_n || core_released_for < 2;
+
+  // no port takes a transfer while its domain is in reset
+  always @(posedge core_clk) begin
+    if (started) begin
+      if (!core_sync3 && (in_ready || mem_req_valid || mem_rsp_ready || cpl_valid))
+        fail($sformatf("core domain in reset but in_ready %b mem_req_valid %b mem_rsp_ready %b cpl_valid %b",
+                       in_ready, mem_req_valid, mem_rsp_ready, cpl_valid));
+      if (!reg_sync2 && !reg_sync2_last && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid || reg_clk_phase))
+        fail($sformatf("register domain in reset but awready %b wready %b bvalid %b arready %b rvalid %b reg_clk_phase %b",
+                       axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, reg_clk_phase));
+      if (reg_released_for >= 3 && reg_clk_phase == phase_last)
+        fail("reg_clk_phase did not alternate on core_clk");
+    end
+  end
+
+  // ingress driver
+
+  logic flit_present;
+  logic [511:0] flit_data;
+  logic flit_last;
+  logic flit_measured;
+  logic ingress_hold;
+  bit ingress_paused;
+  bit ingress_drop;
+  int ingress_gap_percent;
+
+  int unsigned flits_accepted;
+  int unsigned headers_accepted;
+  bit header_next;
+  longint last_header_cycle;
+  longint measured_cycles [$];
+
+  assign in_valid = flit_present && !ingress_hold;
+  assign in_data = flit_data;
+  assign in_last = flit_last;
+
+  always @(posedge core_clk) begin
+    bit taken;
+    taken = 0;
+    if (started && in_valid && in_ready) begin
+      string complaint;
+      taken = 1;
+      complaint = model.flit(flit_data, flit_last, longint'(cycle));
+      if (complaint != "")
+        fail(complaint);
+      flits_accepted++;
+      if (header_next) begin
+        headers_accepted++;
+        last_header_cycle = longint'(cycle);
+      end
+      header_next = flit_last;
+      if (flit_measured)
+        measured_cycles.push_back(longint'(cycle));
+    end
+    if (ingress_drop) begin
+      source.flits.delete();
+      flit_present <= 0;
+      header_next = 1;
+      ingress_drop = 0;
+      ingress_paused = 0;
+    end else if (taken || !flit_present) begin
+      flit_present <= 0;
+      while (!ingress_paused && source.flits.size() > 0 && source.flits[0].stop) begin
+        ingress_paused = 1;
+        void'(source.flits.pop_front());
+      end
+      if (!ingress_paused && source.flits.size() > 0 && ($urandom_range(99) >= ingress_gap_percent)) begin
+        flit_entry entry;
+        entry = source.flits.pop_front();
+        if (!entry.bubble) begin
+          flit_present <= 1;
+          flit_data <= entry.data;
+          flit_last <= entry.last;
+          flit_measured <= entry.measured;
+        end
+      end
+    end
+  end
+
+  // completion monitor
+  int cpl_ready_percent;
+  bit cpl_hold;
+  int unsigned completions;
+  longint first_valid [logic [15:0]];
+  int latency_last;
+  bit cpl_last_valid;
+  bit cpl_last_ready;
+  logic [15:0] cpl_last_id;
+  logic [1:0] cpl_last_status;
+
+  always @(posedge core_clk) begin
+    if (started) begin
+      if (cpl_valid && !first_valid.exists(cpl_id))
+        first_valid[cpl_id] = longint'(cycle);
+      if (cpl_last_valid && !cpl_last_ready && !core_quiet) begin
+        if (!cpl_valid)
+          fail($sformatf("cpl_valid dropped before cpl_ready (id %0d)", cpl_last_id));
+        else if (cpl_id != cpl_last_id || cpl_status != cpl_last_status)
+          fail($sformatf("completion changed from id %0d status %0d to id %0d status %0d while waiting for cpl_ready",
+                         cpl_last_id, cpl_last_status, cpl_id, cpl_status));
+      end
+      if (cpl_valid && cpl_ready) begin
+        packet_record record;
+        string complaint;
+        record = model.completion(cpl_id, cpl_status, longint'(cycle), complaint);
+        if (complaint != "")
+          fail(complaint);
+        if (record != null) begin
+          for (int index = 0; index < record.lines.size(); index++)
+            u_memory.note_applied(record.lines[index], record.line_cycles[index]);
+          if (first_valid.exists(cpl_id))
+            latency_last = int'(first_valid[cpl_id] - 1 - record.last_cycle);
+        end
+        first_valid.delete(cpl_id);
+        completions++;
+      end
+      cpl_last_valid <= cpl_valid;
+      cpl_last_ready <= cpl_ready;
+      cpl_last_id <= cpl_id;
+      cpl_last_status <= cpl_status;
+      cpl_ready <= !cpl_hold && ($urandom_range(99) < cpl_ready_percent);
+    end
+  end
+
+  // AXI4-Lite master on core_clk, enabled by reg_clk_phase
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    int delay;
+  } write_command;
+
+  typedef struct {
+    logic [11:0] address;
+    bit check;
+    logic [1:0] response;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    string name;
+  } read_command;
+
+  typedef struct {
+    logic [1:0] response;
+    logic [31:0] data;
+  } axi_result;
+
+  write_command write_commands [$];
+  read_command read_commands [$];
+  read_command read_current;
+  axi_result write_results [$];
+  axi_result read_results [$];
+
+  logic aw_register;
+  logic w_register;
+  logic ar_register;
+  logic axi_hold;
+  bit read_preload;
+  int axi_ready_percent;
+  bit write_busy;
+  bit aw_done;
+  bit w_done;
+  int aw_wait;
+  int w_wait;
+  bit read_busy;
+  bit ar_done;
+  int unsigned axi_aborted;
+  bit b_last_valid;
+  bit b_last_ready;
+  logic [1:0] b_last_response;
+  bit r_last_valid;
+  bit r_last_ready;
+  logic [1:0] r_last_response;
+  logic [31:0] r_last_data;
+
+  assign axi_awvalid = aw_register && !axi_hold;
+  assign axi_wvalid = w_register && !axi_hold;
+  assign axi_arvalid = ar_register && !axi_hold;
+  assign axi_wstrb = 4'hF;
+
+  always @(posedge core_clk) begin
+    if (!started) begin
+      aw_register <= 0;
+      w_register <= 0;
+      ar_register <= 0;
+    end else if (!reg_rst_n) begin
+      if (write_busy)
+        axi_aborted++;
+      write_busy = 0;
+      aw_register <= 0;
+      w_register <= 0;
+      if (read_busy && !read_preload) begin
+        axi_aborted++;
+        read_busy = 0;
+        ar_register <= 0;
+      end
+      if (read_preload && !read_busy && read_commands.size() > 0) begin
+        read_busy = 1;
+        ar_done = 0;
+        ar_register <= 1;
+        read_current = read_commands.pop_front();
+        axi_araddr <= read_current.address;
+      end
+      b_last_valid = 0;
+      r_last_valid = 0;
+      axi_bready <= 1;
+      axi_rready <= 1;
+    end else if (reg_clk_phase) begin
+      bit aw_before;
+      bit w_before;
+      bit ar_before;
+      aw_before = aw_done;
+      w_before = w_done;
+      ar_before = ar_done;
+
+      // write channel
+      if (b_last_valid && !b_last_ready && (!axi_bvalid || axi_bresp != b_last_response))
+        fail("B response changed or dropped before axi_bready");
+      if (r_last_valid && !r_last_ready && (!axi_rvalid || axi_rresp != r_last_response || axi_rdata != r_last_data))
+        fail("R response changed or dropped before axi_rready");
+      if (axi_awvalid && axi_awready) begin
+        aw_register <= 0;
+        aw_done = 1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_register <= 0;
+        w_done = 1;
+      end
+      if (axi_bvalid && axi_bready) begin
+        axi_result result;
+        if (!write_busy || !aw_before || !w_before)
+          fail("axi_bvalid before both AW and W were accepted");
+        result.response = axi_bresp;
+        result.data = '0;
+        if (write_busy)
+          write_results.push_back(result);
+        write_busy = 0;
+      end
+      if (write_busy) begin
+        if (!aw_done && aw_wait > 0) begin
+          aw_wait--;
+          if (aw_wait == 0)
+            aw_register <= 1;
+        end
+        if (!w_done && w_wait > 0) begin
+          w_wait--;
+          if (w_wait == 0)
+            w_register <= 1;
+        end
+      end else if (write_commands.size() > 0) begin
+        write_command command;
+        command = write_commands.pop_front();
+        write_busy = 1;
+        aw_done = 0;
+        w_done = 0;
+        axi_awaddr <= command.address;
+        axi_wdata <= command.data;
+        aw_wait = command.delay < 0 ? -command.delay : 0;
+        w_wait = command.delay > 0 ? command.delay : 0;
+        aw_register <= (aw_wait == 0);
+        w_register <= (w_wait == 0);
+      end
+
+      // read channel
+      if (axi_arvalid && axi_arready) begin
+        ar_register <= 0;
+        ar_done = 1;
+        read_preload = 0;
+      end
+      if (axi_rvalid && axi_rready) begin
+        axi_result result;
+        if (!read_busy || !ar_before)
+          fail("axi_rvalid before AR was accepted");
+        result.response = axi_rresp;
+        result.data = axi_rdata;
+        if (read_busy && read_current.check) begin
+          if (axi_rresp != read_current.response)
+            fail($sformatf("read of %s (0x%03h) answered %b, expected %b", read_current.name, read_current.address,
+                           axi_rresp, read_current.response));
+          else if ((axi_rdata & read_current.mask) != (read_current.expected & read_current.mask))
+            fail($sformatf("%s reads 0x%08h, expected 0x%08h", read_current.name, axi_rdata & read_current.mask,
+                           read_current.expected & read_current.mask));
+        end else if (read_busy) begin
+          read_results.push_back(result);
+        end
+        read_busy = 0;
+      end
+      if (!read_busy && read_commands.size() > 0) begin
+        read_busy = 1;
+        ar_done = 0;
+        ar_register <= 1;
+        read_current = read_commands.pop_front();
+        axi_araddr <= read_current.address;
+      end
+
+      b_last_valid = axi_bvalid;
+      b_last_ready = axi_bready;
+      b_last_response = axi_bresp;
+      r_last_valid = axi_rvalid;
+      r_last_ready = axi_rready;
+      r_last_response = axi_rresp;
+      r_last_data = axi_rdata;
+      axi_bready <= ($urandom_range(99) < axi_ready_percent);
+      axi_rready <= ($urandom_range(99) < axi_ready_percent);
+    end
+  end
+
+  // waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ingress_empty(int limit);
+    int waited;
+    waited = 0;
+    waiting_for = "the ingress to take every queued flit";
+    while (source.flits.size() > 0 || flit_present) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        abort($sformatf("ingress took no more flits for %0d cycles (%0d queued, in_ready %b)", limit, source.flits.size(), in_ready));
+    end
+  endtask
+
+  task automatic wait_completions(int limit);
+    int waited;
+    waited = 0;
+    wait_ingress_empty(limit);
+    waiting_for = "every packet to complete";
+    while (!model.idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        abort($sformatf("%0d packets without completion after %0d cycles", model.outstanding.size(), limit));
+    end
+  endtask
+
+  // register access
+  function automatic void queue_read(logic [11:0] address);
+    read_command command;
+    command.address = address;
+    command.check = 0;
+    command.response = RESP_OKAY;
+    command.expected = '0;
+    command.mask = '0;
+    command.name = "";
+    read_commands.push_back(command);
+  endfunction
+
+  function automatic void queue_check(logic [11:0] address, logic [1:0] response, logic [31:0] expected, logic [31:0] mask, string name);
+    read_command command;
+    command.address = address;
+    command.check = 1;
+    command.response = response;
+    command.expected = expected;
+    command.mask = mask;
+    command.name = name;
+    read_commands.push_back(command);
+  endfunction
+
+  // every queued register read answered
+  task automatic registers_settle();
+    int waited;
+    waited = 0;
+    waiting_for = "register reads";
+    while (read_commands.size() > 0 || read_busy) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000)
+        abort("register reads got no response");
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    axi_result result;
+    waited = 0;
+    queue_read(address);
+    waiting_for = "a register read";
+    while (read_results.size() == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400)
+        abort($sformatf("register read of 0x%03h got no response", address));
+    end
+    result = read_results.pop_front();
+    data = result.data;
+    response = result.response;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input int delay, output logic [1:0] response);
+    int waited;
+    write_command command;
+    axi_result result;
+    waited = 0;
+    command.address = address;
+    command.data = data;
+    command.delay = delay;
+    write_commands.push_back(command);
+    waiting_for = $sformatf("a register write of 0x%03h", address);
+    while (write_results.size() == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400)
+        abort($sformatf("register write of 0x%03h got no response", address));
+    end
+    result = write_results.pop_front();
+    response = result.response;
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+    queue_check(address, RESP_OKAY, expected, mask, name);
+    registers_settle();
+  endtask
+
+  task automatic write_okay(logic [11:0] address, logic [31:0] data, int delay);
+    logic [1:0] response;
+    reg_write(address, data, delay, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("write of 0x%08h to 0x%03h answered %b, expected OKAY", data, address, response));
+  endtask
+
+  // whole block idle: packets complete, memory answered, STATUS busy low
+  task automatic wait_idle(int limit);
+    logic [31:0] status;
+    logic [1:0] response;
+    int waited;
+    wait_completions(limit);
+    waited = 0;
+    waiting_for = "STATUS busy to fall";
+    forever begin
+      reg_read(REG_STATUS, status, response);
+      if (response == RESP_OKAY && status[0] == 0)
+        break;
+      waited++;
+      if (waited > limit / 8)
+        abort($sformatf("STATUS stays busy (0x%08h), %0d memory reads open", status, u_memory.outstanding()));
+    end
+    if (status != 32'h0)
+      fail($sformatf("STATUS reads 0x%08h with the block idle, expected 0", status));
+    if (!u_memory.idle())
+      fail($sformatf("STATUS busy low with %0d memory reads unanswered", u_memory.outstanding()));
+  endtask
+
+  // counters against the model and the host memory; returns the hit count
+  task automatic check_counters(output int unsigned hits);
+    logic [31:0] data;
+    logic [1:0] response;
+    wait_cycles(8);
+    queue_check(REG_PACKETS, RESP_OKAY, model.packets, '1, "PACKETS");
+    queue_check(REG_ELEMENTS, RESP_OKAY, model.elements, '1, "ELEMENTS");
+    queue_check(REG_MISSES, RESP_OKAY, u_memory.reads, '1, "MISSES");
+    queue_check(REG_WRITEBACKS, RESP_OKAY, u_memory.writes, '1, "WRITEBACKS");
+    queue_check(REG_DISCARDED_FILLS, RESP_OKAY, u_memory.stale_delivered, '1, "DISCARDED_FILLS");
+    queue_check(REG_MALFORMED, RESP_OKAY, model.malformed, '1, "MALFORMED");
+    reg_read(REG_HITS, data, response);
+    hits = data;
+    if (response != RESP_OKAY || data > model.elements)
+      fail($sformatf("HITS reads 0x%08h (%b), more than the %0d elements", data, response, model.elements));
+  endtask
+
+  // host memory against the model's image
+  function automatic void compare_memory(string when);
+    if (model.compare_host(when) != 0)
+      foreach (model.mismatches[index])
+        fail(model.mismatches[index]);
+  endfunction
+
+  // flush by register, then memory must match the model
+  task automatic flush_and_compare(string when, int limit);
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    wait_completions(limit);
+    write_okay(REG_CONTROL, 32'h1, 0);
+    waited = 0;
+    waiting_for = "the flush to end";
+    forever begin
+      reg_read(REG_CONTROL, data, response);
+      if (response == RESP_OKAY && data[0] == 0)
+        break;
+      waited++;
+      if (waited > limit / 8)
+        abort($sformatf("flush did not end, CONTROL reads 0x%08h", data));
+    end
+    expect_register(REG_STATUS, 32'h0, 32'h0000_0003, "STATUS busy and flush after the flush");
+    compare_memory(when);
+  endtask
+
+  // resets
+  task automatic reset_both();
+    @(negedge core_clk);
+    core_reset_request = 1;
+    reg_reset_request = 1;
+    ingress_drop = 1;
+    wait_cycles(10);
+    @(negedge core_clk);
+    model.core_reset();
+    u_memory.core_reset_released(1);
+    core_reset_request = 0;
+    reg_reset_request = 0;
+    wait_cycles(6);
+  endtask
+
+  // register reset released on an edge of the given parity, with an ID read offered in the first cycle after it
+  task automatic register_reset(int parity, int length);
+    @(negedge core_clk);
+    reg_reset_request = 1;
+    axi_hold_request = 1;
+    wait_cycles(length);
+    read_results.delete();
+    write_results.delete();
+    read_commands.delete();
+    read_preload = 1;
+    queue_read(REG_ID);
+    wait_cycles(2);
+    @(negedge core_clk);
+    while (cycle[0] != 1'(parity))
+      @(negedge core_clk);
+    reg_reset_request = 0;
+    axi_hold_request = 0;
+    expect_register_after_preload(parity);
+  endtask
+
+  // packets
+  flit_source source;
+
+  function automatic logic [57:0] test_line(int region, int bank, int set, int index);
+    return flit_source::test_line(region, bank, set, index);
+  endfunction
+
+  function automatic void stage(logic [57:0] line, int word, logic [63:0] operand);
+    source.stage(line, word, operand);
+  endfunction
+
+  function automatic logic [15:0] push_packet(logic [1:0] opcode, bit measured);
+    return source.push_packet(opcode, measured);
+  endfunction
+
+  function automatic logic [15:0] push_shaped(logic [1:0] opcode, int count, int data_flits, bit measured);
+    return source.push_shaped(opcode, count, data_flits, measured);
+  endfunction
+
+  function automatic logic [63:0] random_operand(logic [1:0] opcode);
+    return flit_source::random_operand(opcode);
+  endfunction
+
+  // warm lines with one update each, so later elements hit
+  task automatic warm(logic [57:0] pool [$], int limit);
+    source.warm_packets(pool);
+    wait_idle(limit);
+  endtask
+
+  // figures
+  string figure_names [$];
+  string figure_values [$];
+
+  function automatic void figure(string name, string value);
+    figure_names.push_back(name);
+    figure_values.push_back(value);
+  endfunction
+
+  // flits per cycle over the measured flits, leaving out the first ones while queues fill
+  function automatic real measured_rate(int skip);
+    int count;
+    count = measured_cycles.size();
+    if (count < skip + 2)
+      return 0.0;
+    return real'(count - 1 - skip) / real'(measured_cycles[count - 1] - measured_cycles[skip]);
+  endfunction
+
+  // working sets
+  logic [57:0] lines [$];
+
+  function automatic void lines_in_sets(int region, int first_bank, int banks, int sets, int per_set);
+    lines.delete();
+    for (int bank = first_bank; bank < first_bank + banks; bank++)
+      for (int set = 0; set < sets; set++)
+        for (int index = 0; index < per_set; index++)
+          lines.push_back(test_line(region, bank, set, index));
+  endfunction
+
+  function automatic void random_packets(int count, int longest, logic [57:0] pool [$]);
+    source.random_packets(count, longest, pool);
+  endfunction
+
+  task automatic wait_reads(int count, int limit);
+    int waited;
+    waited = 0;
+    waiting_for = $sformatf("%0d memory reads outstanding", count);
+    while (u_memory.outstanding() < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        abort($sformatf("only %0d of %0d memory reads issued", u_memory.outstanding(), count));
+    end
+  endtask
+
+  task automatic wait_flush_done(int limit);
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    waited = 0;
+    waiting_for = "the flush to end";
+    forever begin
+      reg_read(REG_CONTROL, data, response);
+      if (response == RESP_OKAY && data[0] == 0)
+        break;
+      waited++;
+      if (waited > limit / 8)
+        abort($sformatf("flush did not end, CONTROL reads 0x%08h", data));
+    end
+  endtask
+
+  // sustained hits on every bank
+  task automatic test_workload();
+    int unsigned hits_before;
+    int unsigned hits_after;
+    int unsigned elements_before;
+    real rate;
+    lines_in_sets(1, 0, 8, 16, 2);
+    warm(lines, 40000);
+    check_counters(hits_before);
+    elements_before = model.elements;
+
+    // lanes of one flit go to four banks and the next flit to the other four
+    measured_cycles.delete();
+    for (int packet = 0; packet < 150; packet++) begin
+      logic [1:0] opcode;
+      opcode = 2'($urandom_range(3));
+      for (int index = 0; index < 64; index++) begin
+        int flit;
+        int bank;
+        flit = 16 * packet + index / 4;
+        bank = (2 * (index % 4) + flit) % 8;
+        stage(lines[32 * bank + $urandom_range(31)], $urandom_range(7), random_operand(opcode));
+      end
+      void'(push_packet(opcode, 1));
+    end
+    wait_idle(40000);
+    rate = measured_rate(32);
+    figure("flits_per_cycle", $sformatf("%0.3f", rate));
+    if (rate < 0.99)
+      fail($sformatf("flits_per_cycle %0.3f for sustained hits, the specification asks at least 0.99", rate));
+    check_counters(hits_after);
+    if (hits_after - hits_before != model.elements - elements_before)
+      fail($sformatf("HITS rose by %0d for %0d elements on resident lines", hits_after - hits_before, model.elements - elements_before));
+    flush_and_compare("workload", 40000);
+  endtask
+
+  // uniformly scattered hits
+  task automatic test_scattered();
+    int unsigned hits_before;
+    int unsigned hits_after;
+    int unsigned elements_before;
+    real rate;
+    lines_in_sets(2, 0, 8, 16, 2);
+    warm(lines, 40000);
+    check_counters(hits_before);
+    elements_before = model.elements;
+    measured_cycles.delete();
+    for (int packet = 0; packet < 100; packet++) begin
+      logic [1:0] opcode;
+      opcode = 2'($urandom_range(3));
+      for (int index = 0; index < 64; index++)
+        stage(lines[$urandom_range(lines.size() - 1)], $urandom_range(7), random_operand(opcode));
+      void'(push_packet(opcode, 1));
+    end
+    wait_idle(40000);
+    rate = measured_rate(32);
+    figure("scattered_flits_per_cycle", $sformatf("%0.3f", rate));
+    check_counters(hits_after);
+    if (hits_after - hits_before != model.elements - elements_before)
+      fail($sformatf("HITS rose by %0d for %0d elements on resident lines", hits_after - hits_before, model.elements - elements_before));
+    flush_and_compare("scattered", 40000);
+  endtask
+
+  // one packet alone on a warm line, once for each bank
+  task automatic test_latency();
+    int worst;
+    int unsigned hits_before;
+    int unsigned hits_after;
+    lines.delete();
+    for (int bank = 0; bank < 8; bank++)
+      lines.push_back(test_line(3, bank, bank + 2, 0));
+    warm(lines, 10000);
+    check_counters(hits_before);
+    worst = -1;
+    for (int bank = 0; bank < 8; bank++) begin
+      wait_cycles(30);
+      latency_last = -1;
+      stage(lines[bank], $urandom_range(7), 64'(bank + 5));
+      void'(push_packet(2'(bank % 4), 0));
+      wait_completions(2000);
+      if (latency_last < 0)
+        fail($sformatf("no latency measured for bank %0d", bank));
+      if (latency_last > worst)
+        worst = latency_last;
+      $display("hit latency bank %0d: %0d cycles", bank, latency_last);
+    end
+    figure("hit_latency_cycles", $sformatf("%0d", worst));
+    if (worst > 12)
+      fail($sformatf("hit_latency_cycles %0d, the specification allows at most 12", worst));
+    wait_idle(2000);
+    check_counters(hits_after);
+    if (hits_after - hits_before != 8)
+      fail($sformatf("HITS rose by %0d for 8 elements on resident lines", hits_after - hits_before));
+    flush_and_compare("latency", 10000);
+  endtask
+
+  // a run of elements all to one bank
+  task automatic test_one_bank();
+    int unsigned hits_before;
+    int unsigned hits_after;
+    int unsigned elements_before;
+    real rate;
+    lines_in_sets(4, 3, 1, 16, 3);
+    warm(lines, 20000);
+    check_counters(hits_before);
+    elements_before = model.elements;
+    measured_cycles.delete();
+    for (int index = 0; index < 2048; index++)
+      stage(lines[$urandom_range(lines.size() - 1)], $urandom_range(7), {$urandom, $urandom});
+    void'(push_packet(OP_ADD, 1));
+    wait_idle(20000);
+    rate = 4.0 * measured_rate(64);
+    figure("one_bank_elements_per_cycle", $sformatf("%0.3f", rate));
+    if (rate < 0.99)
+      fail($sformatf("one_bank_elements_per_cycle %0.3f, the specification asks at least 0.99", rate));
+
+    // back-to-back updates of two words of one line
+    for (int index = 0; index < 256; index++)
+      stage(lines[0], index % 2, 64'(index));
+    void'(push_packet(OP_XOR, 0));
+    wait_idle(20000);
+    check_counters(hits_after);
+    if (hits_after - hits_before != model.elements - elements_before)
+      fail($sformatf("HITS rose by %0d for %0d elements on resident lines", hits_after - hits_before, model.elements - elements_before));
+    flush_and_compare("one bank", 20000);
+  endtask
+
+  // misses, evictions and re-misses against a slow, reordering memory
+  task automatic test_misses();
+    int unsigned hits;
+    int unsigned reads_before;
+    u_memory.configure(75, 25, 4, 60, 0);
+    ingress_gap_percent = 10;
+    cpl_ready_percent = 80;
+    lines_in_sets(5, 0, 8, 4, 8);
+    random_packets(90, 24, lines);
+    wait_idle(60000);
+    check_counters(hits);
+    if (u_memory.writes == 0)
+      fail("no writeback seen, the run did not evict a dirty line");
+    flush_and_compare("misses", 60000);
+    check_counters(hits);
+
+    // every line is invalid after the flush
+    reads_before = u_memory.reads;
+    stage(lines[0], 3, 64'h55);
+    void'(push_packet(OP_ADD, 0));
+    wait_idle(5000);
+    if (u_memory.reads != reads_before + 1)
+      fail($sformatf("an element to a line written back by the flush caused %0d reads, expected 1", u_memory.reads - reads_before));
+    flush_and_compare("misses, second flush", 5000);
+    check_counters(hits);
+  endtask
+
+  // every opcode, and repeated updates of one word at distances 1 to 4
+  task automatic test_opcodes();
+    int unsigned hits;
+    logic [63:0] operands [8];
+    logic [57:0] cold [$];
+    operands[0] = 64'hFFFF_FFFF_FFFF_FFFF;
+    operands[1] = 64'h0000_0000_0000_0001;
+    operands[2] = 64'h8000_0000_0000_0000;
+    operands[3] = 64'h0000_0000_0000_0000;
+    operands[4] = 64'h00FF_00FF_F0F0_0F0F;
+    operands[5] = 64'h7FFF_FFFF_FFFF_FFFF;
+    operands[6] = {$urandom, $urandom};
+    operands[7] = {$urandom, $urandom};
+    lines.delete();
+    for (int index = 0; index < 8; index++)
+      lines.push_back(test_line(6, 5, index, 0));
+    warm(lines, 10000);
+
+    // each opcode with edge operands on resident lines
+    for (int opcode = 0; opcode < 4; opcode++) begin
+      for (int index = 0; index < 8; index++)
+        stage(lines[index], index, operands[index]);
+      void'(push_packet(2'(opcode), 0));
+    end
+
+    // one word at distance d, other words of the same bank between
+    for (int opcode = 0; opcode < 4; opcode++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        for (int index = 0; index < 32; index++) begin
+          if (index % distance == 0)
+            stage(lines[0], 2, random_operand(2'(opcode)) | 64'h1);
+          else
+            stage(lines[1 + index % 7], index % 8, random_operand(2'(opcode)));
+        end
+        void'(push_packet(2'(opcode), 0));
+      end
+    end
+
+    // one element a packet with bubbles between, opcodes changing
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int index = 0; index < 8; index++) begin
+        stage(lines[0], 2, {$urandom, $urandom});
+        void'(push_packet(2'(index % 4), 0));
+        source.push_bubbles(gap);
+      end
+    end
+    wait_idle(20000);
+
+    // packets of different opcodes queued on one missing word replay in flit order
+    lines_in_sets(7, 6, 1, 4, 1);
+    cold = lines;
+    for (int round = 0; round < 4; round++) begin
+      for (int opcode = 0; opcode < 4; opcode++) begin
+        for (int index = 0; index < 5; index++)
+          stage(cold[round], index % 2, random_operand(2'((opcode + round) % 4)));
+        void'(push_packet(2'((opcode + round) % 4), 0));
+      end
+    end
+    wait_idle(20000);
+    check_counters(hits);
+    flush_and_compare("opcodes", 20000);
+  endtask
+
+  // length errors
+  task automatic test_malformed();
+    int unsigned hits;
+    lines_in_sets(8, 0, 8, 1, 1);
+    warm(lines, 10000);
+    for (int round = 0; round < 2; round++) begin
+      ingress_gap_percent = round * 30;
+      // short: count 8, one data flit
+      for (int index = 0; index < 4; index++)
+        stage(lines[index], index, 64'h10 + index);
+      void'(push_shaped(OP_ADD, 8, 1, 0));
+      // normal
+      for (int index = 0; index < 3; index++)
+        stage(lines[index + 4], index, 64'h3);
+      void'(push_packet(OP_XOR, 0));
+      // long: count 4, three data flits
+      for (int index = 0; index < 4; index++)
+        stage(lines[index], 7 - index, 64'h20 + index);
+      void'(push_shaped(OP_ADD, 4, 3, 0));
+      // zero count with data
+      void'(push_shaped(OP_OR, 0, 1, 0));
+      // count with no data
+      void'(push_shaped(OP_ADD, 5, 0, 0));
+      // zero count alone is well formed
+      void'(push_shaped(OP_ADD, 0, 0, 0));
+      // count 5 in two flits, unused lanes ignored
+      for (int index = 0; index < 5; index++)
+        stage(lines[index], 5, 64'h40 + index);
+      void'(push_shaped(OP_ADD, 5, 2, 0));
+      // count 5 in three flits
+      for (int index = 0; index < 5; index++)
+        stage(lines[7 - index], 4, 64'h50 + index);
+      void'(push_shaped(OP_XOR, 5, 3, 0));
+      // count 9 in two flits
+      for (int index = 0; index < 8; index++)
+        stage(lines[index], 6, 64'h60 + index);
+      void'(push_shaped(OP_ADD, 9, 2, 0));
+      wait_idle(10000);
+    end
+    if (model.malformed != 12)
+      fail($sformatf("bench counted %0d malformed packets, expected 12", model.malformed));
+    check_counters(hits);
+    flush_and_compare("malformed", 10000);
+  endtask
+
+  // completions held back, then memory port back-pressure
+  task automatic test_backpressure();
+    int unsigned hits;
+    int unsigned accepted;
+    int unsigned completions_before;
+    int quiet_for;
+    logic [31:0] status;
+    logic [1:0] response;
+    logic [57:0] cold [$];
+    lines_in_sets(9, 0, 8, 2, 1);
+    warm(lines, 10000);
+
+    // more than 16 packets with cpl_ready low
+    cpl_hold = 1;
+    wait_cycles(2);
+    completions_before = completions;
+    for (int packet = 0; packet < 24; packet++) begin
+      for (int index = 0; index < 4; index++)
+        stage(lines[(packet + index) % 16], index, 64'(packet));
+      void'(push_packet(OP_ADD, 0));
+    end
+    quiet_for = 0;
+    accepted = flits_accepted;
+    waiting_for = "the ingress to stall on a full packet tracker";
+    while (quiet_for < 100) begin
+      @(posedge core_clk);
+      quiet_for = (flits_accepted == accepted) ? quiet_for + 1 : 0;
+      accepted = flits_accepted;
+    end
+    if (completions != completions_before)
+      fail("a completion was accepted with cpl_ready low");
+    if (source.flits.size() == 0 && !flit_present)
+      fail("the ingress took 24 packets with no completion accepted");
+    reg_read(REG_STATUS, status, response);
+    if (status[20:16] != 16 || status[0] != 1)
+      fail($sformatf("STATUS reads 0x%08h with 16 packets held, expected busy and 16 in flight", status));
+    if (!cpl_valid)
+      fail("cpl_valid low with finished packets waiting");
+    cpl_hold = 0;
+    cpl_ready_percent = 50;
+    wait_idle(10000);
+
+    // eight packets to eight banks finishing close together
+    cold.delete();
+    for (int bank = 0; bank < 8; bank++)
+      cold.push_back(test_line(10, bank, 3, 0));
+    u_memory.configure(100, 0, 1, 1, 1);
+    u_memory.hold = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      stage(cold[bank], bank, 64'(bank + 1));
+      void'(push_packet(OP_ADD, 0));
+    end
+    wait_reads(8, 2000);
+    cpl_hold = 1;
+    u_memory.hold = 0;
+    wait_cycles(100);
+    cpl_hold = 0;
+    wait_idle(10000);
+
+    // memory port back-pressure and response gaps
+    u_memory.configure(20, 60, 1, 40, 0);
+    lines_in_sets(11, 0, 8, 2, 6);
+    random_packets(50, 16, lines);
+    wait_idle(60000);
+    check_counters(hits);
+    flush_and_compare("backpressure", 60000);
+  endtask
+
+  // remaining design-review cases
+  task automatic test_review();
+    int unsigned hits;
+    int unsigned headers_before;
+    int unsigned writes_before;
+    longint request_cycle;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [57:0] warm_lines [$];
+    logic [57:0] resident [$];
+
+    // back-to-back fills to one bank under a full hit stream, memory answering every cycle
+    u_memory.configure(100, 0, 1, 1, 1);
+    lines_in_sets(12, 1, 1, 16, 1);
+    warm(lines, 10000);
+    for (int index = 0; index < 600; index++) begin
+      if (index % 3 == 2)
+        stage(test_line(13, 1, (index / 3) % 16, index / 48), index % 8, 64'(index));
+      else
+        stage(lines[index % 16], index % 8, 64'(index));
+    end
+    void'(push_packet(OP_ADD, 0));
+    wait_idle(20000);
+
+    // hits to three ways of a set, then at once a miss to that set; a replay tail, then an eviction
+    u_memory.configure(100, 0, 8, 8, 1);
+    lines.delete();
+    for (int way = 0; way < 4; way++)
+      lines.push_back(test_line(14, 2, 7, way));
+    warm(lines, 10000);
+    for (int delay = 0; delay < 16; delay++) begin
+      stage(lines[0], delay % 8, 64'h1);
+      stage(lines[1], delay % 8, 64'h2);
+      stage(lines[2], delay % 8, 64'h4);
+      stage(test_line(15, 2, 7, delay), 0, 64'h8);
+      void'(push_packet(OP_ADD, 0));
+      for (int index = 0; index < 4; index++)
+        stage(test_line(16, 2, 7, delay), index, 64'h10);
+      void'(push_packet(OP_ADD, 0));
+      source.push_bubbles(delay);
+      stage(lines[delay % 4], 1, 64'h20);
+      stage(lines[(delay + 1) % 4], 1, 64'h20);
+      stage(lines[(delay + 2) % 4], 1, 64'h20);
+      stage(test_line(17, 2, 7, delay), 1, 64'h40);
+      void'(push_packet(OP_ADD, 0));
+      wait_idle(5000);
+    end
+
+    // an update right after the miss that evicts its line
+    u_memory.configure(90, 10, 2, 30, 0);
+    lines.delete();
+    for (int way = 0; way < 4; way++)
+      lines.push_back(test_line(18, 4, 9, way));
+    warm(lines, 10000);
+    for (int way = 0; way < 4; way++)
+      stage(lines[way], 3, 64'h100);
+    void'(push_packet(OP_ADD, 0));
+    wait_idle(10000);
+    resident = lines;
+    for (int round = 0; round < 12; round++) begin
+      logic [57:0] incoming;
+      incoming = test_line(19, 4, 9, round);
+      stage(incoming, round % 8, 64'h1000);
+      void'(push_packet(OP_XOR, 0));
+      source.push_bubbles(round % 4);
+      for (int way = 0; way < resident.size(); way++)
+        stage(resident[way], (round + way) % 8, 64'(round + 1));
+      void'(push_packet(OP_ADD, 0));
+      resident.push_back(incoming);
+      if (resident.size() > 5)
+        void'(resident.pop_front());
+      wait_idle(10000);
+    end
+    flush_and_compare("review, evictions", 20000);
+
+    // flush requested in the middle of a packet
+    u_memory.configure(100, 0, 4, 20, 0);
+    lines_in_sets(20, 0, 8, 2, 1);
+    warm(lines, 10000);
+    warm_lines = lines;
+    for (int index = 0; index < 24; index++)
+      stage(warm_lines[index % 16], index % 8, 64'(index));
+    begin
+      logic [15:0] id;
+      logic [511:0] data_flits [$];
+      id = push_packet(OP_ADD, 0);
+      // hold back all but the header and two data flits
+      for (int index = 0; index < 4; index++) begin
+        flit_entry entry;
+        entry = source.flits.pop_back();
+        data_flits.push_back(entry.data);
+      end
+      source.push_stop();
+      for (int index = 3; index >= 0; index--)
+        source.push_flit(data_flits[index], index == 0, 0);
+    end
+    for (int index = 0; index < 4; index++)
+      stage(warm_lines[index], 7, 64'h77);
+    void'(push_packet(OP_OR, 0));
+    waiting_for = "the ingress to stop in mid-packet";
+    while (!ingress_paused || flit_present)
+      @(posedge core_clk);
+    headers_before = headers_accepted;
+    writes_before = u_memory.total_writes;
+    request_cycle = longint'(cycle);
+    write_okay(REG_CONTROL, 32'h1, 0);
+    expect_register(REG_CONTROL, 32'h1, 32'h1, "CONTROL flush with a packet open");
+    expect_register(REG_STATUS, 32'h0001_0001, 32'h001F_0001, "STATUS with one packet open");
+    wait_cycles(40);
+    if (u_memory.total_writes != writes_before)
+      fail("flush wrote back lines before the open packet completed");
+    ingress_paused = 0;
+    wait_flush_done(20000);
+    wait_completions(5000);
+    for (int index = 0; index < warm_lines.size(); index++) begin
+      if (!u_memory.last_write.exists(warm_lines[index]) || u_memory.last_write[warm_lines[index]] < request_cycle)
+        fail($sformatf("flush did not write back dirty line %h", warm_lines[index]));
+      else if (headers_accepted > headers_before + 1 && u_memory.last_write[warm_lines[index]] > last_header_cycle)
+        fail($sformatf("header taken at cycle %0d before the flush wrote back line %h", last_header_cycle, warm_lines[index]));
+    end
+    if (headers_accepted != headers_before + 1)
+      fail($sformatf("%0d headers taken after the flush request, expected 1", headers_accepted - headers_before));
+    wait_idle(10000);
+    flush_and_compare("review, flush in mid-packet", 20000);
+
+    // flush requested with misses outstanding
+    u_memory.hold = 1;
+    lines_in_sets(21, 0, 8, 1, 1);
+    for (int index = 0; index < 8; index++)
+      stage(lines[index], index, 64'(index + 9));
+    void'(push_packet(OP_ADD, 0));
+    wait_reads(8, 2000);
+    write_okay(REG_CONTROL, 32'h1, 0);
+    headers_before = headers_accepted;
+    for (int index = 0; index < 4; index++)
+      stage(lines[index], 0, 64'h5);
+    void'(push_packet(OP_XOR, 0));
+    wait_cycles(40);
+    expect_register(REG_CONTROL, 32'h1, 32'h1, "CONTROL flush with misses outstanding");
+    if (headers_accepted != headers_before)
+      fail("a header was taken while a flush was requested");
+    u_memory.hold = 0;
+    wait_flush_done(20000);
+    wait_idle(10000);
+    check_counters(hits);
+    flush_and_compare("review, flush with misses outstanding", 20000);
+  endtask
+
+  // core reset alone and register reset alone, each in mid-traffic
+  task automatic test_resets();
+    int unsigned hits;
+    logic [57:0] dirty_lines [$];
+    logic [511:0] snapshot [$];
+    logic [57:0] cold [$];
+    logic [31:0] data;
+    logic [1:0] response;
+    int unsigned stale_expected;
+    int read_errors;
+    bit reads_done;
+
+    // lines left dirty in the caches
+    u_memory.configure(100, 0, 2, 30, 0);
+    lines_in_sets(22, 0, 8, 2, 1);
+    warm(lines, 10000);
+    dirty_lines = lines;
+    for (int index = 0; index < dirty_lines.size(); index++)
+      stage(dirty_lines[index], 1, 64'h99);
+    void'(push_packet(OP_ADD, 0));
+    wait_idle(10000);
+    foreach (dirty_lines[index])
+      snapshot.push_back(host_read(dirty_lines[index]));
+
+    // reads held at the memory, hits still flowing
+    u_memory.hold = 1;
+    cold.delete();
+    for (int bank = 0; bank < 8; bank++)
+      cold.push_back(test_line(23, bank, 5, 0));
+    for (int bank = 0; bank < 8; bank++)
+      stage(cold[bank], bank, 64'h5);
+    void'(push_packet(OP_ADD, 0));
+    for (int packet = 0; packet < 40; packet++) begin
+      for (int index = 0; index < 8; index++)
+        stage(dirty_lines[$urandom_range(15)], $urandom_range(7), 64'(packet));
+      void'(push_packet(OP_XOR, 0));
+    end
+    wait_reads(8, 2000);
+    wait_cycles(5);
+    if (source.flits.size() == 0)
+      fail("bench: traffic ended before the core reset");
+
+    // register block must keep answering across the core reset
+    read_errors = 0;
+    reads_done = 0;
+    fork
+      begin
+        for (int index = 0; index < 6; index++) begin
+          logic [31:0] value;
+          logic [1:0] answer;
+          reg_read(REG_ID, value, answer);
+          if (answer != RESP_OKAY || value != ID_VALUE)
+            read_errors++;
+        end
+        reads_done = 1;
+      end
+    join_none
+
+    // core reset alone, a flit offered in the first cycle after it
+    @(negedge core_clk);
+    core_reset_request = 1;
+    ingress_drop = 1;
+    wait_cycles(6);
+    @(negedge core_clk);
+    ingress_hold_request = 1;
+    wait_cycles(1);
+    stage(test_line(24, 2, 5, 0), 3, 64'h7);
+    stage(test_line(24, 5, 5, 0), 3, 64'h7);
+    void'(push_packet(OP_ADD, 0));
+    wait_cycles(3);
+    if (!flit_present)
+      fail("bench: no flit ready at the core reset release");
+    @(negedge core_clk);
+    model.core_reset();
+    u_memory.core_reset_released(0);
+    stale_expected = u_memory.outstanding();
+    core_reset_request = 0;
+    ingress_hold_request = 0;
+    wait_reads(stale_expected + 2, 2000);
+    waiting_for = "ID reads across the core reset";
+    while (!reads_done)
+      @(posedge core_clk);
+    if (read_errors != 0)
+      fail($sformatf("%0d ID reads failed across the core reset", read_errors));
+
+    // stale responses first, then the new ones
+    u_memory.configure(100, 0, 1, 4, 1);
+    u_memory.hold = 0;
+    wait_idle(10000);
+    if (u_memory.stale_delivered != stale_expected || stale_expected == 0)
+      fail($sformatf("bench: %0d stale responses delivered, %0d expected", u_memory.stale_delivered, stale_expected));
+    check_counters(hits);
+    flush_and_compare("after the core reset", 10000);
+    foreach (dirty_lines[index])
+      if (host_read(dirty_lines[index]) != snapshot[index])
+        fail($sformatf("line %h changed after the core reset, its dirty data should have been discarded", dirty_lines[index]));
+
+    // register reset alone in mid-traffic, released at both parities
+    u_memory.configure(80, 20, 4, 40, 0);
+    lines_in_sets(25, 0, 8, 2, 3);
+    for (int parity = 0; parity < 2; parity++) begin
+      int unsigned flits_before;
+      random_packets(40, 12, lines);
+      flits_before = flits_accepted;
+      waiting_for = "traffic before the register reset";
+      while (flits_accepted < flits_before + 20)
+        @(posedge core_clk);
+      queue_read(REG_STATUS);
+      wait_cycles(3);
+      register_reset(parity, 6);
+      if (source.flits.size() == 0)
+        fail("bench: traffic ended before the register reset was released");
+      wait_idle(60000);
+      check_counters(hits);
+    end
+
+    // register reset while a flush runs
+    random_packets(10, 12, lines);
+    wait_idle(20000);
+    write_okay(REG_CONTROL, 32'h1, 0);
+    register_reset(0, 8);
+    wait_flush_done(20000);
+    wait_idle(10000);
+    compare_memory("register reset during a flush");
+    check_counters(hits);
+  endtask
+
+  task automatic expect_register_after_preload(int parity);
+    int waited;
+    axi_result result;
+    waited = 0;
+    waiting_for = "the ID read offered as the register reset ended";
+    while (read_results.size() == 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 400)
+        abort("ID read offered as the register reset ended got no response");
+    end
+    result = read_results.pop_front();
+    if (result.response != RESP_OKAY || result.data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after a register reset (release parity %0d) gave 0x%08h response %b",
+                     parity, result.data, result.response));
+    read_preload = 0;
+  endtask
+
+  // every register, responses, write channel order, and resets at both parities
+  task automatic test_axi();
+    int unsigned hits;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] unmapped [6];
+    logic [11:0] read_only [9];
+    int unsigned writes_before;
+    unmapped[0] = 12'h00C;
+    unmapped[1] = 12'h02C;
+    unmapped[2] = 12'h030;
+    unmapped[3] = 12'h100;
+    unmapped[4] = 12'h7FC;
+    unmapped[5] = 12'hFFC;
+    read_only[0] = REG_ID;
+    read_only[1] = REG_STATUS;
+    read_only[2] = REG_PACKETS;
+    read_only[3] = REG_ELEMENTS;
+    read_only[4] = REG_HITS;
+    read_only[5] = REG_MISSES;
+    read_only[6] = REG_WRITEBACKS;
+    read_only[7] = REG_DISCARDED_FILLS;
+    read_only[8] = REG_MALFORMED;
+
+    lines_in_sets(26, 0, 8, 1, 2);
+    warm(lines, 10000);
+    stage(lines[0], 0, 64'h1);
+    void'(push_shaped(OP_ADD, 2, 1, 0));
+    wait_idle(10000);
+
+    // reads of every register
+    expect_register(REG_ID, ID_VALUE, '1, "ID");
+    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL");
+    expect_register(REG_STATUS, 32'h0, '1, "STATUS");
+    check_counters(hits);
+    for (int index = 0; index < 6; index++)
+      queue_check(unmapped[index], RESP_SLVERR, 32'h0, '1, "an unmapped address");
+    registers_settle();
+
+    // writes, with W ahead of AW, together, and behind
+    writes_before = u_memory.total_writes;
+    for (int index = 0; index < 9; index++)
+      write_okay(read_only[index], $urandom, index % 5 - 2);
+    for (int index = 0; index < 6; index++) begin
+      reg_write(unmapped[index], $urandom, index % 3 - 1, response);
+      if (response != RESP_SLVERR)
+        fail($sformatf("write of unmapped 0x%03h answered %b, expected SLVERR", unmapped[index], response));
+    end
+    for (int delay = -3; delay <= 3; delay++)
+      write_okay(REG_CONTROL, 32'h0, delay);
+    wait_cycles(20);
+    if (u_memory.total_writes != writes_before)
+      fail("writes of 0 to CONTROL or writes to read-only registers started a flush");
+    expect_register(REG_ID, ID_VALUE, '1, "ID after writes");
+    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after writes of 0");
+    check_counters(hits);
+
+    // a write and a read outstanding together, ready signals random
+    axi_ready_percent = 40;
+    for (int index = 0; index < 12; index++) begin
+      write_command command;
+      command.address = read_only[index % 9];
+      command.data = $urandom;
+      command.delay = index % 7 - 3;
+      write_commands.push_back(command);
+      expect_register(REG_ID, ID_VALUE, '1, "ID with a write outstanding");
+      while (write_results.size() == 0)
+        @(posedge core_clk);
+      if (write_results[0].response != RESP_OKAY)
+        fail("write to a read-only register with a read outstanding was not OKAY");
+      void'(write_results.pop_front());
+    end
+    axi_ready_percent = 100;
+
+    // flush by a write with W ahead of AW
+    write_okay(REG_CONTROL, 32'h1, -2);
+    wait_flush_done(10000);
+    compare_memory("flush written W first");
+    if (u_memory.total_writes == writes_before)
+      fail("CONTROL flush wrote nothing back");
+
+    // register resets released at both parities, traffic on the register port
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int index = 0; index < 6; index++)
+        queue_read(REG_ID);
+      wait_cycles(7 + parity);
+      register_reset(parity, 6 + 3 * parity);
+      for (int index = 0; index < 8; index++) begin
+        expect_register(REG_ID, ID_VALUE, '1, "ID after a register reset");
+        write_okay(REG_CONTROL, 32'h0, index % 3 - 1);
+      end
+      check_counters(hits);
+    end
+  endtask
+
+  initial begin
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    core_reset_request = 1;
+    reg_reset_request = 1;
+    ingress_hold_request = 0;
+    axi_hold_request = 0;
+    cycle = '0;
+    started = 0;
+    failures = 0;
+    watchdog_cycles = 200000;
+    waiting_for = "the start";
+    init_bench();
+  end
+
+  function automatic void init_bench();
+    flit_present = 0;
+    flit_data = '0;
+    flit_last = 0;
+    flit_measured = 0;
+    ingress_hold = 0;
+    ingress_paused = 0;
+    ingress_drop = 0;
+    ingress_gap_percent = 0;
+    flits_accepted = 0;
+    headers_accepted = 0;
+    header_next = 1;
+    last_header_cycle = 0;
+    cpl_ready = 0;
+    cpl_ready_percent = 100;
+    cpl_hold = 0;
+    completions = 0;
+    latency_last = -1;
+    cpl_last_valid = 0;
+    cpl_last_ready = 0;
+    cpl_last_id = '0;
+    cpl_last_status = '0;
+    aw_register = 0;
+    w_register = 0;
+    ar_register = 0;
+    axi_hold = 0;
+    axi_awaddr = '0;
+    axi_wdata = '0;
+    axi_araddr = '0;
+    axi_bready = 1;
+    axi_rready = 1;
+    axi_ready_percent = 100;
+    read_preload = 0;
+    write_busy = 0;
+    aw_done = 0;
+    w_done = 0;
+    aw_wait = 0;
+    w_wait = 0;
+    read_busy = 0;
+    ar_done = 0;
+    axi_aborted = 0;
+    b_last_valid = 0;
+    b_last_ready = 0;
+    b_last_response = '0;
+    r_last_valid = 0;
+    r_last_ready = 0;
+    r_last_response = '0;
+    r_last_data = '0;
+    core_sync1 = 0;
+    core_sync2 = 0;
+    core_sync3 = 0;
+    reg_sync1 = 0;
+    reg_sync2 = 0;
+    reg_sync2_last = 0;
+    core_released_for = 0;
+    reg_released_for = 0;
+    phase_last = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+  endfunction
+
+  initial begin
+    int seed;
+    model = new();
+    source = new(model);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    #1;
+    wait_cycles(4);
+    started = 1;
+    reset_both();
+
+    case (test_name)
+      "workload": test_workload();
+      "scattered": test_scattered();
+      "latency": test_latency();
+      "one_bank": test_one_bank();
+      "misses": test_misses();
+      "opcodes": test_opcodes();
+      "resets": test_resets();
+      "malformed": test_malformed();
+      "backpressure": test_backpressure();
+      "review": test_review();
+      "axi": test_axi();
+      default: abort($sformatf("unknown test %s", test_name));
+    endcase
+
+    // end of run
+    wait_completions(20000);
+    wait_cycles(20);
+    if (!model.idle())
+      fail("packets still in flight at the end");
+    if (u_memory.outstanding() != 0)
+      fail($sformatf("%0d memory reads never answered", u_memory.outstanding()));
+    failures += u_memory.failures;
+    $display("FIGURE cycles %0d", cycle);
+    foreach (figure_names[index])
+      $display("FIGURE %s %s", figure_names[index], figure_values[index]);
+    $display("run %s: %0d packets, %0d elements, %0d memory reads, %0d writebacks, %0d cycles",
+             test_name, model.total_packets, model.total_elements, u_memory.total_reads, u_memory.total_writes, cycle);
+    if (failures != 0)
+      $fatal(1, "BENCH FAIL test %s: %0d checks failed", test_name, failures);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
