@@ -3,7 +3,7 @@ bank-place-6: placement of the bank with the registered tag copy
 
 The bank RTL of commit 666779c compares S0 against four registered copies of
 the lookup set's tags and picks the replay line through a tree. The flow files
-are those of commit 9a8f6d7 onwards (``make bank-views-place``, 8 threads).
+are those of commit 43445a3 (``make bank-views-place``, 8 threads).
 
 Setup repair after placement, both corners loaded::
 

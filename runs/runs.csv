@@ -14,4 +14,4 @@ top-floorplan-1,2026-12-20,lyttelton_amo,floorplan,,,,,,,,,9e7e458,failed: pdnge
 top-place-1,2026-12-20,lyttelton_amo,placement,-0.253,-12.36,,,,7554.3,51390,16.7,9e7e458,spine rows filled; temporary bank abstract; no setup repair; cpl_ready and credit paths
 top-place-2,2026-12-20,lyttelton_amo,placement,-0.317,-10.50,0.015,,,8039.8,53919,17.7,078536b,completion region; DPL-0034 until the region was removed before legalization; repair stopped at -0.198
 top-early-1,2026-12-20,lyttelton_amo,early sign-off,,,,,,,,,078536b,PARTIAL: lock placement exceptions constrained sdc passed on top-place-2 with the temporary bank Liberty
-bank-place-6,2026-12-20,amo_bank,placement,-0.012,-0.30,0.002,,,5335.5,32915,52.0,666779c,registered tag copy; views written from this placement for the top
+bank-place-6,2026-12-20,amo_bank,placement,-0.012,-0.30,0.002,,,5335.5,32915,52.0,43445a3,registered tag copy; views written from this placement for the top
