@@ -77,6 +77,9 @@ bank-views-place: bank-place
 # top level
 -include flow/lyttelton_amo/top.mk
 
+# the project's own checks beyond the sign-off command
+-include tests/checks.mk
+
 # checks
 .PHONY: check-floorplan ci signoff
 check-floorplan: bank-global-place
