@@ -48,7 +48,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.55
-export GPL_ROUTABILITY_DRIVEN = 1
+# The routability loop only reverts and inflates here: the spine's wiring, not its 17% cell
+# density, makes the overflow, so congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
