@@ -408,7 +408,10 @@ no two outstanding reads share a tag. The host memory must:
 
 * order a read after all earlier accepted writes to the same line,
 * return each response before the core reset has been released twice after its
-  request was accepted, since the epoch is one bit.
+  request was accepted, since the epoch is one bit, and
+* answer or drop every outstanding read before both resets are asserted
+  together, since a reset of both domains restarts the epoch at 1 and a read
+  made before it would match a new read of the same way and set.
 
 A response is accepted when ``mem_rsp_valid`` and ``mem_rsp_ready`` are both
 high. A response whose epoch bit differs from the current epoch, or whose line
@@ -868,8 +871,9 @@ Requests that meet
    * - One line
      - two reads
      - cannot meet within one epoch, because a second miss to a line that waits
-       for a fill matches its tag and joins its list. Across a core reset the
-       response to the old read is discarded by its epoch
+       for a fill matches its tag and joins its list. Across a core reset alone
+       the response to the old read is discarded by its epoch. Across a reset
+       of both domains the host memory must have answered or dropped it
    * - One way
      - the victim readout and the fill of the new line
      - the readout finishes first, because the read of the new line leaves the

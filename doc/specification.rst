@@ -287,8 +287,13 @@ would add about 6,000 flip-flops to the top.
 
 The epoch bit toggles at each release of the core reset and is cleared only
 while both resets are asserted. A response to a request made before a core
-reset therefore carries the old epoch and is discarded, even when a new miss
-has since reserved the same way and set.
+reset alone therefore carries the old epoch and is discarded, even when a new
+miss has since reserved the same way and set. A reset of both domains restarts
+the epoch at 1, so a read still outstanding across it would be taken as the
+fill of a new read of the same way and set. The host memory must therefore
+answer or drop every read before both resets are asserted together, as the
+interface states. A testbench case that released such stale responses ahead
+of the new fills showed exactly that acceptance.
 
 Register block and flush
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,6 +35,7 @@ module amo_host_memory
   int max_latency;
   bit oldest_first;
   bit hold;
+  bit stale_last;
 
   read_entry pool [$];
   read_entry presented;
@@ -73,6 +74,7 @@ module amo_host_memory
     max_latency = 20;
     oldest_first = 0;
     hold = 0;
+    stale_last = 0;
     epoch_known = 0;
     epoch = 0;
     reads = 0;
@@ -139,11 +141,18 @@ module amo_host_memory
     stale_delivered = 0;
   endfunction
 
+  // with stale_last, a stale response waits until no current one is left
   function automatic int pick_response();
     int chosen;
+    bit current_left;
     chosen = -1;
+    current_left = 0;
+    if (stale_last)
+      foreach (pool[index])
+        if (!pool[index].stale)
+          current_left = 1;
     for (int index = 0; index < pool.size(); index++) begin
-      if (pool[index].due <= longint'(cycle)) begin
+      if (pool[index].due <= longint'(cycle) && !(current_left && pool[index].stale)) begin
         if (chosen < 0)
           chosen = index;
         else if (!oldest_first && $urandom_range(1) == 1)

@@ -1407,6 +1407,75 @@ module amo_tb;
     wait_idle(10000);
     compare_memory("register reset during a flush");
     check_counters(hits);
+
+    // lists that skip entries taken by another line
+    // after a reset the free list hands out entries in order, so the first line's list
+    // runs through entries 0 to 13 and then jumps over the second line's two to entry 16
+    reset_both();
+    u_memory.configure(100, 0, 1, 4, 1);
+    u_memory.hold = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [57:0] first_line;
+      logic [57:0] second_line;
+      first_line = test_line(27, bank, 3, 0);
+      second_line = test_line(27, bank, 4, 0);
+      for (int index = 0; index < 14; index++)
+        stage(first_line, index % 8, 64'(index + 1));
+      stage(second_line, 0, 64'h20);
+      stage(second_line, 1, 64'h21);
+      stage(first_line, 5, 64'h22);
+      stage(first_line, 6, 64'h23);
+      void'(push_packet(OP_ADD, 0));
+    end
+    wait_ingress_empty(2000);
+    wait_reads(16, 2000);
+    wait_cycles(30);
+    u_memory.hold = 0;
+    wait_idle(10000);
+    check_counters(hits);
+    flush_and_compare("pending lists after a reset of both domains", 10000);
+
+    // a reset of both domains clears the epoch and the release sets it to 1 again, so
+    // responses to reads made before it reach the banks, which must discard them
+    reset_both();
+    u_memory.configure(100, 0, 1, 4, 1);
+    u_memory.hold = 1;
+    for (int round = 0; round < 2; round++) begin
+      lines_in_sets(28 + round, 0, 8, 16, 4);
+      lines.shuffle();
+      for (int index = 0; index < lines.size(); index++) begin
+        stage(lines[index], $urandom_range(7), 64'(index + 1));
+        if (index % 64 == 63)
+          void'(push_packet(OP_ADD, 0));
+      end
+      wait_reads(512 * (round + 1), 20000);
+      if (round == 0)
+        reset_both();
+    end
+
+    // stale responses only after the new fills, because a stale response carries the
+    // same tag as the read of the new line in its way and set
+    u_memory.stale_last = 1;
+    u_memory.hold = 0;
+    wait_idle(20000);
+    if (u_memory.stale_delivered != 512)
+      fail($sformatf("bench: %0d stale responses delivered, 512 expected", u_memory.stale_delivered));
+    check_counters(hits);
+    flush_and_compare("stale responses after a reset of both domains", 20000);
+    u_memory.stale_last = 0;
+
+    // one set at a time from an empty cache, fills in order, so each line is the only
+    // one of its bank ready to replay when its fill lands
+    u_memory.configure(100, 0, 4, 4, 1);
+    for (int set = 0; set < 16; set++) begin
+      for (int way = 0; way < 4; way++)
+        for (int bank = 0; bank < 8; bank++)
+          stage(test_line(30, bank, set, way), way + 2, 64'(set + 1));
+      void'(push_packet(OP_XOR, 0));
+      wait_idle(5000);
+    end
+    check_counters(hits);
+    flush_and_compare("each line replayed alone", 10000);
   endtask
 
   task automatic expect_register_after_preload(int parity);
