@@ -16,3 +16,4 @@ top-place-2,2026-12-20,lyttelton_amo,placement,-0.317,-10.50,0.015,,,8039.8,5391
 top-early-1,2026-12-20,lyttelton_amo,early sign-off,,,,,,,,,078536b,PARTIAL: lock placement exceptions constrained sdc passed on top-place-2 with the temporary bank Liberty
 bank-place-6,2026-12-20,amo_bank,placement,-0.012,-0.30,0.002,,,5335.5,32915,52.0,43445a3,registered tag copy; views written from this placement for the top
 top-place-3,2026-12-20,lyttelton_amo,global placement (stopped),,,,0.64% tiles,,,,,43445a3,views of bank-place-6; routability loop not converging after 25 rounds; stopped
+top-place-4,2026-12-20,lyttelton_amo,placement,-0.038,-0.05,-0.085,,,8047.2,55004,71.4,4282343,views of bank-place-6; routability loop off; worst endpoint in_ready; ideal clock

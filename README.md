@@ -15,7 +15,10 @@ design review and the model checking are in `doc/` (reStructuredText).
 ![amo_bank placed](runs/bank-place-6.png)
 
 The bank after placement (run bank-place-6): the five register files on the
-far edge, placement density below, every signal pin on the south edge.
+far edge, placement density below, every signal pin on the south edge. The
+top (run top-place-4) places the eight banks in two rows about the spine:
+
+![lyttelton_amo placed](runs/top-place-4.png)
 
 ## Targets and results
 
@@ -27,7 +30,7 @@ no whole `signoff run` has been made.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz | placed bank at the slow corner, ideal clock: WNS -12 ps, TNS -0.30 ns | bank-place-6 |
-| core clock, top | 1.0 GHz | placed top, slow corner, ideal clock: WNS -317 ps before the late-input fixes | top-place-2 |
+| core clock, top | 1.0 GHz | placed top on views of the placed bank, slow corner, ideal clock: WNS -38 ps, TNS -0.05 ns | top-place-4 |
 | bank utilization | 52% | 52.0% (core 160.974 x 80.73 um) | bank-place-6 |
 | bank cells | 26,000 planned | 31,198 at synthesis, 32,915 placed (QUEUE_DEPTH 4) | bank-place-6 |
 | top's own cells | 17,000 planned | 37,156 at first synthesis | top-synth-1 |
@@ -51,10 +54,14 @@ both modes; the flow through placement for both levels; the CI checks.
 Open:
 - Clock trees, routing, GDS, hand-off views of the routed bank and every
   whole sign-off run. The top has been placed only on views of the placed,
-  unrouted bank.
+  unrouted bank, so its timing is an estimate.
 - The project's own scripts for flat timing, skew, IR drop split, SLVT share
   and hold-buffer area, and the scan shift simulation of the top's sixteen
-  chains.
+  chains. The four-state reset simulation (`make four-state`) and the bank's
+  scan shift simulation (`make scan-shift-bank`) exist and pass (runs
+  four-state-1 and scan-shift-1); neither is in CI yet.
+- Five mutants survive (run mutants-1), each argued there; one of them (18)
+  could in principle be seen at the ports and has no test.
 - Coverage, which is measured from RTL freeze on. The RTL is not frozen.
 - Both levels are over their planned cell counts (bank 23% at the smallest
   accepted QUEUE_DEPTH, top 2.2 times); the causes are in the specification,
