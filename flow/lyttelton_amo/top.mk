@@ -20,7 +20,14 @@ TOP_RTL = $(filter-out rtl/amo_bank% rtl/amo_sram_%,$(sort $(wildcard rtl/amo_*.
 # its tree, repair and routing read the routed bank's views.
 TOP_BANK = $(TOP_BANK_LEF) $(TOP_BANK_VIEWS)/amo_bank_slow.lib $(TOP_BANK_VIEWS)/amo_bank_fast.lib
 TOP_BANK_FINAL = $(TOP_BANK_LEF) $(TOP_BANK_FINAL_VIEWS)/amo_bank_slow.lib $(TOP_BANK_FINAL_VIEWS)/amo_bank_fast.lib
-TOP_ORFS_FINAL = $(TOP_ORFS) BANK_VIEWS=$(TOP_BANK_FINAL_VIEWS)
+TOP_BANK_GDS ?= $(CURDIR)/build/amo_bank/results/asap7/amo_bank/base/6_final.gds
+# Settings of the stages from the tree on, given here so that the stamps of synthesis, floorplan and
+# placement, which hash config.mk, stay valid; on make's command line they override config.mk and the
+# earlier NUM_CORES. The hold margin is in ps, as the platform's Liberty is: the 0.02 in config.mk is
+# no margin at all.
+TOP_LATE_THREADS ?= 8
+TOP_LATE_SETTINGS = NUM_CORES=$(TOP_LATE_THREADS) HOLD_SLACK_MARGIN=10 ADDITIONAL_GDS=$(TOP_BANK_GDS) GDS_ALLOW_EMPTY=fake.\*
+TOP_ORFS_FINAL = $(TOP_ORFS) BANK_VIEWS=$(TOP_BANK_FINAL_VIEWS) $(TOP_LATE_SETTINGS)
 # synthesis reads the bank only as a black box, whose pins come from the bank's RTL
 TOP_BANK_PORTS = rtl/amo_bank.sv
 TOP_COMMON = flow/lyttelton_amo/config.mk flow/lyttelton_amo/func.sdc flow/lyttelton_amo/setup.tcl \
@@ -60,7 +67,7 @@ top-route: top-cts
 	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON),$(TOP_ORFS_FINAL) do-route)
 
 top-final: top-route
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON),$(TOP_ORFS_FINAL) do-finish)
+	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON) $(TOP_BANK_GDS),$(TOP_ORFS_FINAL) do-finish)
 
 # an openroad script in the top's flow environment
 .PHONY: top-run
