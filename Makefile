@@ -67,6 +67,11 @@ bank-route: bank-cts
 bank-final: bank-route
 	$(call stage,final,$(BANK_STAMPS)/route $(BANK_COMMON),$(BANK_ORFS) do-finish)
 
+# the stock finish step writes no GDS; the register files have none, so their cells stay empty
+.PHONY: bank-gds
+bank-gds: bank-final
+	$(call stage,gds,$(BANK_STAMPS)/final $(BANK_COMMON),$(BANK_ORFS) do-gds)
+
 # one session a corner, since several corners loaded together give every view the slow clock-to-output
 bank-views: bank-final
 	$(call stage,views,$(BANK_STAMPS)/final $(BANK_COMMON) flow/amo_bank/views.tcl,\
@@ -119,6 +124,6 @@ RUN_SCAN_FREE ?= 0
 bank-run:
 	$(BANK_ORFS) run RUN_SCRIPT=$(RUN_SCRIPT) RUN_LOG_NAME_STEM=$(RUN_LOG) FLOW_SCAN_FREE=$(RUN_SCAN_FREE)
 
-signoff: bank-views $(if $(wildcard flow/lyttelton_amo/top.mk),top-final)
+signoff: bank-views bank-gds $(if $(wildcard flow/lyttelton_amo/top.mk),top-gds)
 	signoff run signoff/amo_bank.toml
 	$(if $(wildcard flow/lyttelton_amo/top.mk),signoff run signoff/lyttelton_amo.toml)

@@ -26,7 +26,10 @@ TOP_BANK_GDS ?= $(CURDIR)/build/amo_bank/results/asap7/amo_bank/base/6_final.gds
 # earlier NUM_CORES. The hold margin is in ps, as the platform's Liberty is: the 0.02 in config.mk is
 # no margin at all.
 TOP_LATE_THREADS ?= 8
-TOP_LATE_SETTINGS = NUM_CORES=$(TOP_LATE_THREADS) HOLD_SLACK_MARGIN=10 ADDITIONAL_GDS=$(TOP_BANK_GDS) GDS_ALLOW_EMPTY=fake.\*
+# the detailed router's rounds are capped, as the bank's are, to bound a route that stops gaining
+TOP_DRT_ITERATIONS ?= 16
+TOP_LATE_SETTINGS = NUM_CORES=$(TOP_LATE_THREADS) HOLD_SLACK_MARGIN=10 ADDITIONAL_GDS=$(TOP_BANK_GDS) GDS_ALLOW_EMPTY=fake.\* \
+  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=1
 TOP_ORFS_FINAL = $(TOP_ORFS) BANK_VIEWS=$(TOP_BANK_FINAL_VIEWS) $(TOP_LATE_SETTINGS)
 # synthesis reads the bank only as a black box, whose pins come from the bank's RTL
 TOP_BANK_PORTS = rtl/amo_bank.sv
@@ -67,7 +70,12 @@ top-route: top-cts
 	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON),$(TOP_ORFS_FINAL) do-route)
 
 top-final: top-route
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON) $(TOP_BANK_GDS),$(TOP_ORFS_FINAL) do-finish)
+	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON),$(TOP_ORFS_FINAL) do-finish)
+
+# the stock finish step writes no GDS; the merge takes the bank's from its own flow
+.PHONY: top-gds
+top-gds: top-final bank-gds
+	$(call top_stage,gds,$(TOP_STAMPS)/final $(TOP_COMMON) $(TOP_BANK_GDS),$(TOP_ORFS_FINAL) do-gds)
 
 # an openroad script in the top's flow environment
 .PHONY: top-run
