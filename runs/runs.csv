@@ -33,3 +33,5 @@ top-cts-probe-1,2026-12-21,lyttelton_amo,clock tree (probe),-7.614,-21629.7,-6.1
 ci-rehearsal-2,2026-12-21,both,CI,,,,,,,,,bbb6a3e,clean clone with an empty HOME and a read-only copy of the shared folder beside it: ci: 7 passed 0 failed (nice -n 10 beside a detailed route)
 bank-route-6,2026-12-21,amo_bank,detailed route (unfinished),-0.168,-51.77,-0.019,1107 gcells,319,,,,6b8cc19,own global-route step with congestion let through; timing at global route; detailed route plateaued near 320 violations and was stopped in its eleventh iteration at the south ends of g_data[3] and g_data[1]
 bank-partial-1,2026-12-21,amo_bank,sign-off groups,,,,,,,31193,,6b8cc19,signoff --only equiv rtl structure crossings size: size passed (31193 synthesized cells); the others need the final database, which does not exist yet
+bank-fp-1,2026-12-21,amo_bank,global route (trial),-0.327,-184.08,-0.058,3582 gcells,,6391.6,43282,60.1,2d0f846,g_data[3] turned to face east with a keep-out beside it and a band under the row (uncommitted trial); overflow tripled and setup fell; rejected
+bank-route-7,2026-12-21,amo_bank,detailed route and GDS,,,,1046 gcells,335,6317.2,42748,59.6,2d0f846,detailed route capped at eight rounds (83 min on 8 threads); no antenna violations; finish and GDS with the markers in place; views for the top one corner a session
