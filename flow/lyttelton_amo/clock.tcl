@@ -17,6 +17,9 @@ set_false_path -setup -to $scan_inputs
 utl::info FLW 952 "setup checks dropped in the flow on [llength $scan_inputs] scan input pins"
 
 estimate_parasitics -placement
-repair_timing_helper
+# Setup repair gained 8 ps in its first 60 rounds and nothing in the next 950 (top-cts-3), so it gets
+# 1,000 rounds; hold repair follows it in the same command.
+repair_timing_helper -max_iterations 1000
 detailed_placement
 check_placement -verbose
+report_block_figures cts

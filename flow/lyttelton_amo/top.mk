@@ -25,11 +25,12 @@ TOP_BANK_GDS ?= $(CURDIR)/build/amo_bank/results/asap7/amo_bank/base/6_final.gds
 # placement, which hash config.mk, stay valid; on make's command line they override config.mk and the
 # earlier NUM_CORES. The hold margin is in ps, as the platform's Liberty is: the 0.02 in config.mk is
 # no margin at all. Setup repair works on the worst fifth of the failing endpoints, to bound its time
-# (top-cts-2 spent 1,400 rounds on 459 endpoints and took TNS from -87 to -85 ns).
+# (top-cts-2 spent 1,400 rounds on 459 endpoints and took TNS from -87 to -85 ns). The stock metrics
+# reports take minutes a stage at this size and are left out; each stage prints its own figures.
 TOP_LATE_THREADS ?= 8
 # the detailed router's rounds are capped, as the bank's are, to bound a route that stops gaining
 TOP_DRT_ITERATIONS ?= 16
-TOP_LATE_SETTINGS = NUM_CORES=$(TOP_LATE_THREADS) HOLD_SLACK_MARGIN=10 TNS_END_PERCENT=20 ADDITIONAL_GDS=$(TOP_BANK_GDS) GDS_ALLOW_EMPTY=fake.\* \
+TOP_LATE_SETTINGS = NUM_CORES=$(TOP_LATE_THREADS) HOLD_SLACK_MARGIN=10 TNS_END_PERCENT=20 SKIP_REPORT_METRICS=1 ADDITIONAL_GDS=$(TOP_BANK_GDS) GDS_ALLOW_EMPTY=fake.\* \
   DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=1
 TOP_ORFS_FINAL = $(TOP_ORFS) BANK_VIEWS=$(TOP_BANK_FINAL_VIEWS) $(TOP_LATE_SETTINGS)
 # synthesis reads the bank only as a black box, whose pins come from the bank's RTL
