@@ -35,3 +35,7 @@ bank-route-6,2026-12-21,amo_bank,detailed route (unfinished),-0.168,-51.77,-0.01
 bank-partial-1,2026-12-21,amo_bank,sign-off groups,,,,,,,31193,,6b8cc19,signoff --only equiv rtl structure crossings size: size passed (31193 synthesized cells); the others need the final database, which does not exist yet
 bank-fp-1,2026-12-21,amo_bank,global route (trial),-0.327,-184.08,-0.058,3582 gcells,,6391.6,43282,60.1,2d0f846,g_data[3] turned to face east with a keep-out beside it and a band under the row (uncommitted trial); overflow tripled and setup fell; rejected
 bank-route-7,2026-12-21,amo_bank,detailed route and GDS,,,,1046 gcells,335,6317.2,42748,59.6,2d0f846,detailed route capped at eight rounds (83 min on 8 threads); no antenna violations; finish and GDS with the markers in place; views for the top one corner a session
+top-place-10,2026-12-21,lyttelton_amo,placement,-0.002,-0.00,-0.156,,,8074.2,55386,71.4,2d0f846,placed again after the routed bank's abstract replaced the placed one; views of bank-place-6; ideal clock
+top-cts-1,2026-12-21,lyttelton_amo,clock tree (stopped),-0.510,-111.39,,,,,,,90d1368,CTS-0179 on every reg_clk register: 40 delay buffers ahead of the divider's gate; repair made no progress at scan_out; stopped
+top-cts-2,2026-12-21,lyttelton_amo,clock tree (stopped),-0.213,-84.71,,,,,,,0e65405,generated clock deleted while the tree is built: no delay buffers ahead of the divider; repair on all 459 endpoints spent its rounds on scan links from lockup latches; stopped
+top-cts-3,2026-12-21,lyttelton_amo,clock tree (stopped),-0.067,,,,,,,,b41c311,scan links' setup dropped in the flow (8654 SI pins); repair on the worst fifth gained 8 ps in 60 rounds and nothing in the next 950; stopped

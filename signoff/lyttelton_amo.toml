@@ -1,5 +1,7 @@
 include = "signoff/lyttelton_amo.limits.toml"
 design = "designs/lyttelton_amo.json"
+# the top holds eight routed banks, about 400,000 cells flat: every tool gets three times its time
+patience = 3
 
 [vars]
 bank_views = "build/amo_bank/views_final"

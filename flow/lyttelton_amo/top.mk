@@ -69,7 +69,8 @@ top-cts: top-place bank-views
 	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_BANK_FINAL) $(TOP_COMMON) flow/lyttelton_amo/clock_pre.tcl flow/lyttelton_amo/clock.tcl,$(TOP_ORFS_FINAL) do-cts)
 
 top-route: top-cts
-	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON),$(TOP_ORFS_FINAL) do-route)
+	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON) flow/lyttelton_amo/route_pre.tcl,\
+	  $(TOP_ORFS_FINAL) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lyttelton_amo/route_pre.tcl do-route)
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON),$(TOP_ORFS_FINAL) do-finish)

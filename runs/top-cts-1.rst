@@ -1,0 +1,83 @@
+top-cts-1 to -3: the top's tree on the routed bank's views
+==========================================================
+
+The top's tree step (make top-cts) on top-place-10, the top placed again on
+the same placed-bank views after the routed bank's abstract was written
+(55,386 cells, WNS -2 ps, ideal clock), with the timing views of bank-route-7
+(views_final): clock-tree paths of 246 to 415 ps at the slow corner and 158 to
+260 ps at the fast one.
+
+top-cts-1, the stock tree (stopped)
+-----------------------------------
+
+The tree builder put 41 clock-gate and bank clock pins on a macro tree and
+4,235 registers on a register tree, then balanced the latencies of the gated
+branches (CTS-0033). Behind the clock divider's gate the registers belong to
+the generated clock reg_clk, and for each of them the builder reported::
+
+    [WARNING CTS-0179] No paths found for pin u_regs.axi_rdata\[11\]$_SDFFCE_PN0P_/CLK.
+
+It then took their latency as nothing and put 40 delay buffers ahead of the
+divider's gate. A probe of the same tree, saved before any repair, showed the
+register block clocked at 1,419 ps against 523 ps for the dispatch window at
+the fast corner, so every path from a reg_clk register to a core_clk port or
+register failed, the scan outputs worst::
+
+    Startpoint: u_regs.write_address[2]$_DFFE_PP_ (clocked by reg_clk)
+    Endpoint: scan_out[8] (output port clocked by core_clk)
+      delaybuf_0_core_clk ... delaybuf_39_core_clk (23.4 ps each)
+      1310.3 ^ u_clock_divider.u_gate.u_icg/CLK
+      -509.5   slack (VIOLATED)
+
+The repair after the tree made no progress on it in 800 rounds (WNS -488 ps,
+TNS -110 ns over 495 endpoints) and the run was stopped.
+
+top-cts-2, the divided clock left out while the tree is built (stopped)
+----------------------------------------------------------------------
+
+flow/lyttelton_amo/clock_pre.tcl deletes the generated clock before the tree
+is built, so that core_clk runs through the divider's gate and its branch is
+balanced like the other gated branches; the tree step reads the constraints
+again once the tree is built. No CTS-0179 warning and no delay buffer ahead of
+the divider's gate remained. Worst paths before repair (slow corner, placement
+parasitics)::
+
+    core_clk  -105.1 ps  mem_req_ready -> u_mem_arbiter.pull_bank[6]
+              -102.6 ps  u_fill_stage.fill_data[17] -> u_bank7/fill_data[17]
+               -91.9 ps  -> u_bank3/elem_set[2]
+    reg_clk   -264.5 ps  scan_lockup_bank3_chain7 -> u_regs.read_address[11]/SI
+    459 endpoints failing, TNS -87.3 ns
+
+The reg_clk misses are scan links from a bank's lockup latch, which opens on
+the falling edge, into the register block, timed in the flow at the
+functional clocks because the flow leaves scan_en free; sign-off times them in
+the shift mode only. The core_clk misses are the spine's paths to and from
+the banks and the host port, whose budgets count from the mean arrival of a
+tree that now reaches the top's registers after about 900 ps at the slow
+corner, since they are balanced against the banks' own clock-tree paths.
+
+Repair after the tree then worked on all 459 failing endpoints and spent its
+first rounds on the scan links it cannot mend; after 1,400 rounds WNS was
+-213 ps and TNS -84.7 ns, and the run was stopped.
+
+top-cts-3, repair bounded and scan links' setup left to sign-off
+----------------------------------------------------------------
+
+flow/lyttelton_amo/clock.tcl drops the setup checks to every scan input pin
+(SI) after the constraints are read again, in the flow only; hold checks stay,
+so that hold repair still covers the chains, and sign-off times the links'
+setup in its shift mode. The top's late stages repair setup on the worst
+fifth of the failing endpoints (TNS_END_PERCENT = 20 in flow/lyttelton_amo/
+top.mk).
+
+Repair took the worst slack from -75 ps to -67 ps in its first 60 rounds
+(u_completion_queue.cpl_id[14]) and then held it there for 950 more, taking
+buffers in and out; the run was stopped.
+
+top-cts-4, repair bounded in rounds
+-----------------------------------
+
+flow/lyttelton_amo/clock.tcl gives setup repair 1,000 rounds
+(repair_timing -max_iterations), hold repair following in the same command,
+and the stock metrics reports are left out of the late stages
+(SKIP_REPORT_METRICS = 1).
