@@ -39,3 +39,5 @@ top-place-10,2026-12-21,lyttelton_amo,placement,-0.002,-0.00,-0.156,,,8074.2,553
 top-cts-1,2026-12-21,lyttelton_amo,clock tree (stopped),-0.510,-111.39,,,,,,,90d1368,CTS-0179 on every reg_clk register: 40 delay buffers ahead of the divider's gate; repair made no progress at scan_out; stopped
 top-cts-2,2026-12-21,lyttelton_amo,clock tree (stopped),-0.213,-84.71,,,,,,,0e65405,generated clock deleted while the tree is built: no delay buffers ahead of the divider; repair on all 459 endpoints spent its rounds on scan links from lockup latches; stopped
 top-cts-3,2026-12-21,lyttelton_amo,clock tree (stopped),-0.067,,,,,,,,b41c311,scan links' setup dropped in the flow (8654 SI pins); repair on the worst fifth gained 8 ps in 60 rounds and nothing in the next 950; stopped
+top-cts-4,2026-12-21,lyttelton_amo,clock tree,-0.037,-1.37,-0.343,,,8883.7,63992,71.9,1c55e69,gated branches on the macro tree clocked about 470 ps ahead of the free registers (balanced against the banks' clock-tree paths); 6920 hold buffers and hold still -343 ps (RSZ-0064); 15 min
+top-route-1,2026-12-21,lyttelton_amo,global route (stopped),,,,,,,,,1c55e69,stock global route on top-cts-4: still removing overflow after five of thirty extra rounds at eight minutes (usage 25 to 33%); stopped for the top's own step with congestion let through

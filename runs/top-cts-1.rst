@@ -81,3 +81,34 @@ flow/lyttelton_amo/clock.tcl gives setup repair 1,000 rounds
 (repair_timing -max_iterations), hold repair following in the same command,
 and the stock metrics reports are left out of the late stages
 (SKIP_REPORT_METRICS = 1).
+
+It took 15 minutes on 8 threads::
+
+    [INFO FLW-0952] setup checks dropped in the flow on 8654 scan input pins
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 6920 hold buffers.
+    figures cts: cells 63992 flops 8718 cell_area_um2 8883.7 macro_area_um2 108177.4
+      utilization_pct 71.9 wns_ns -0.037 tns_ns -1.37 hold_wns_ns -0.343
+
+The hold misses come from the tree itself. The builder put the 33 clock gates'
+clock pins on the macro tree with the eight banks, whose clock-tree paths it
+counts, and delayed the free registers by 15 buffers at the root of their
+tree to meet the banks' registers. The gated branches were not delayed with
+them. On the tree of top-cts-2 at the slow corner, the register block behind
+the divider's gate is clocked at 551 ps and the free registers at 1,027 ps::
+
+    Startpoint: u_regs.read_address[7]$_DFFE_PP_ (clocked by reg_clk)
+    Endpoint: bank_reset_n[3]$_DFF_P_ (clocked by core_clk)
+       448.1 ^ u_clock_divider.u_gate.u_icg/GCLK
+       551.2 ^ u_regs.read_address[7]$_DFFE_PP_/CLK
+       521.0 ^ clkbuf_regs_0_core_clk/Y
+      1027.2 ^ bank_reset_n[3]$_DFF_P_/CLK
+      -402.6   slack (VIOLATED)
+
+Scan links and ports into free registers then miss hold by up to 400 ps, and
+hold repair spends thousands of buffers on them. The bank met the same fault
+and mends it with flow/lib/clock_balance.tcl, which adds delay ahead of each
+early clock gate until its registers meet the free registers' median
+(bank-cts-3); the top's tree step does not call it yet. The top was routed on
+this tree (top-route-1) so that the first full pass reaches GDS, and the same
+step with clock_gate_balance was tried beside it (top-cts-5).

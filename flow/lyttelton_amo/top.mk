@@ -68,9 +68,11 @@ top-place: top-floorplan bank-views-place
 top-cts: top-place bank-views
 	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_BANK_FINAL) $(TOP_COMMON) flow/lyttelton_amo/clock_pre.tcl flow/lyttelton_amo/clock.tcl,$(TOP_ORFS_FINAL) do-cts)
 
+# the top's own global route (flow/lyttelton_amo/global_route.tcl), as the bank's, lets overflow through
 top-route: top-cts
-	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON) flow/lyttelton_amo/route_pre.tcl,\
-	  $(TOP_ORFS_FINAL) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/lyttelton_amo/route_pre.tcl do-route)
+	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON) flow/lyttelton_amo/global_route.tcl,\
+	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/lyttelton_amo/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON),$(TOP_ORFS_FINAL) do-finish)
