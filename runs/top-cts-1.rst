@@ -112,3 +112,23 @@ early clock gate until its registers meet the free registers' median
 (bank-cts-3); the top's tree step does not call it yet. The top was routed on
 this tree (top-route-1) so that the first full pass reaches GDS, and the same
 step with clock_gate_balance was tried beside it (top-cts-5).
+
+top-cts-5, the bank's gate balancing tried at the top (no better)
+-----------------------------------------------------------------
+
+The step of top-cts-4 with clock_gate_balance BUFx4_ASAP7_75t_L 18 10 before
+repair, in a separate build folder (a copy of flow/lyttelton_amo/clock.tcl
+with those three lines; not committed)::
+
+    [INFO FLW-0922] median arrival of 4235 free registers 881.9 ps
+    [INFO FLW-0923] added 6 buffers ahead of 6 clock gates
+    [INFO RSZ-0032] Inserted 7647 hold buffers.
+    figures cts: cells 64722 ... wns_ns -0.037 tns_ns -1.38 hold_wns_ns -0.371
+
+The script judged only 6 of the 33 gates early, although the register block
+behind the divider's gate is clocked about 470 ps ahead of the free registers
+at the slow corner. Its arrivals are read with both corners loaded, where the
+divided clock's latency mixes the corners (the sign-off command's notes warn
+of this), and the median it aims at (882 ps) lies below the free registers'
+slow-corner arrival. Balancing the top's gated branches one corner at a time
+is left for closure.
