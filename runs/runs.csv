@@ -42,3 +42,4 @@ top-cts-3,2026-12-21,lyttelton_amo,clock tree (stopped),-0.067,,,,,,,,b41c311,sc
 top-cts-4,2026-12-21,lyttelton_amo,clock tree,-0.037,-1.37,-0.343,,,8883.7,63992,71.9,1c55e69,gated branches on the macro tree clocked about 470 ps ahead of the free registers (balanced against the banks' clock-tree paths); 6920 hold buffers and hold still -343 ps (RSZ-0064); 15 min
 top-route-1,2026-12-21,lyttelton_amo,global route (stopped),,,,,,,,,1c55e69,stock global route on top-cts-4: still removing overflow after five of thirty extra rounds at eight minutes (usage 25 to 33%); stopped for the top's own step with congestion let through
 top-cts-5,2026-12-21,lyttelton_amo,clock tree (trial),-0.037,-1.38,-0.371,,,8937.1,64722,71.9,ea3227d,top-cts-4 with clock_gate_balance before repair (uncommitted trial, probe build): median of free registers 881.9 ps; only 6 buffers ahead of 6 gates; 7647 hold buffers and hold -371 ps; no better
+top-route-2,2026-12-21,lyttelton_amo,global route (stopped),,,,,,,,,ea3227d,own step with five rounds and congestion let through: the router dropped the clock nets' double spacing one net a round and started again (GRT-0273); stopped after three restarts

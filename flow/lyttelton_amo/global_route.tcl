@@ -5,6 +5,18 @@ load_design 4_cts.odb 4_cts.sdc
 # eight minutes in (top-route-1), and its later incremental routes stop on overflow (as the bank's
 # did, bank-route-5). As in the bank's own step, five rounds are run, congestion is let through and
 # the detailed router makes the detours; no repair follows here.
+# Once it cannot clear the overflow, the router drops the clock nets' double spacing one net a round
+# and starts again (GRT-0273, top-route-2, as in the bank's bank-route-2), so it is dropped on all at
+# once, as the bank's route_pre.tcl does.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 953 "took the non-default rule off $cleared clock nets"
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 5 -allow_congestion -verbose
