@@ -43,3 +43,7 @@ top-cts-4,2026-12-21,lyttelton_amo,clock tree,-0.037,-1.37,-0.343,,,8883.7,63992
 top-route-1,2026-12-21,lyttelton_amo,global route (stopped),,,,,,,,,1c55e69,stock global route on top-cts-4: still removing overflow after five of thirty extra rounds at eight minutes (usage 25 to 33%); stopped for the top's own step with congestion let through
 top-cts-5,2026-12-21,lyttelton_amo,clock tree (trial),-0.037,-1.38,-0.371,,,8937.1,64722,71.9,ea3227d,top-cts-4 with clock_gate_balance before repair (uncommitted trial, probe build): median of free registers 881.9 ps; only 6 buffers ahead of 6 gates; 7647 hold buffers and hold -371 ps; no better
 top-route-2,2026-12-21,lyttelton_amo,global route (stopped),,,,,,,,,ea3227d,own step with five rounds and congestion let through: the router dropped the clock nets' double spacing one net a round and started again (GRT-0273); stopped after three restarts
+scan-shift-3,2026-12-21,amo_bank,scan shift,,,,,,,,,90d1368,make scan-shift-bank on 6_final.v of bank-route-7: 8 chains of 1035 and 1036 flops shift 1100 cycles with no mismatch
+bank-signoff-1,2026-12-21,amo_bank,sign-off (whole),-0.222,-93.3,-0.018,,365,6317.2,42748,59.6,90d1368,SIGNOFF FAIL: routing ir drc lvs slack clocks electrical record; 20 checks passed; 33 min
+bank-signoff-2,2026-12-21,amo_bank,sign-off (whole; --record),-0.222,-93.3,-0.018,,365,6317.2,42748,59.6,122a7c7,SIGNOFF OPEN: routing ir drc lvs slack clocks electrical open in signoff/pending; 20 passed; figures written to runs/signoff.csv; 105 min with -j 4 beside other runs
+top-route-3,2026-12-21,lyttelton_amo,global route and detailed route (stopped),-0.250,-95.26,-0.389,279 gcells,,,,,d3075e1,own global route: overflow M2 84 M3 1 M4 94 M6 100 at 24 to 52% usage; detailed route's first round at about 5 min a tenth with 11768 violations at a fifth; stopped

@@ -69,10 +69,20 @@ top-cts: top-place bank-views
 	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_BANK_FINAL) $(TOP_COMMON) flow/lyttelton_amo/clock_pre.tcl flow/lyttelton_amo/clock.tcl,$(TOP_ORFS_FINAL) do-cts)
 
 # the top's own global route (flow/lyttelton_amo/global_route.tcl), as the bank's, lets overflow through
-top-route: top-cts
-	$(call top_stage,route,$(TOP_STAMPS)/cts $(TOP_COMMON) flow/lyttelton_amo/global_route.tcl,\
-	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/lyttelton_amo/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
-	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+.PHONY: top-grt
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_STAMPS)/cts $(TOP_COMMON) flow/lyttelton_amo/global_route.tcl,\
+	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/lyttelton_amo/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+
+# The first round of detailed route on top-cts-4 ran at about 5 minutes for each tenth of the die,
+# with 11,768 violations at a fifth (top-route-3), so the first full pass takes one round, which
+# overrides the bound in TOP_LATE_SETTINGS. The kit has no antenna rules (the bank's route found no
+# violation), so no antenna repair follows.
+TOP_ROUTE_ROUNDS ?= 1
+top-route: top-grt
+	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_COMMON),\
+	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON),$(TOP_ORFS_FINAL) do-finish)

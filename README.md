@@ -12,12 +12,12 @@ The design is built in the ASAP7 PDK at 1.0 GHz as one top level
 with 40 register-file macros in all. The specification, the interface, the
 design review and the model checking are in `doc/` (reStructuredText).
 
-![amo_bank after its clock tree](runs/bank-cts-3.png)
+![amo_bank routed](runs/bank-route-7.png)
 
-The bank after its clock tree (run bank-cts-3): the five register files on the
-north edge, placement density below, every signal pin on the south edge. The
-top (run top-place-9) places the eight banks in two rows about the spine, with
-its own logic and the scan stitching in the spine:
+The bank routed (run bank-route-7), its M4 wires shown: the five register
+files on the north edge, every signal pin on the south edge. The top (run
+top-place-9) places the eight banks in two rows about the spine, with its own
+logic and the scan stitching in the spine:
 
 ![lyttelton_amo placed](runs/top-place-9.png)
 
@@ -25,27 +25,39 @@ its own logic and the scan stitching in the spine:
 
 Figures are from the runs named, at the commit given in `runs/runs.csv`; the
 register files have typical-only Liberty, so every timing figure that includes
-them is an estimate. Nothing is signed off.
+them is an estimate. Nothing is signed off: the first full pass shows the real
+problems, and closure follows.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, bank | 1.0 GHz | after the tree, slow corner, placement parasitics: WNS -47 ps, TNS -1.63 ns; after global route: WNS -168 ps, TNS -51.8 ns | bank-cts-3, bank-route-6 |
-| core clock, top | 1.0 GHz | placed on views of the placed bank, slow corner, ideal clock: WNS -4 ps, TNS -0.01 ns | top-place-9 |
-| hold, bank | met at both corners | +9 ps after the tree (10 ps margin), with 5,491 hold buffers | bank-cts-3 |
-| hold-buffer area, bank | under 8% of cell area | 8.78% (open) | bank-cts-3 |
-| bank utilization | 52% | 52.0% placed; after the tree 59.6% (cells, taps and macros over the core) and 56.7% (standard cells over the core less macros and halos) (open) | bank-place-6, bank-cts-3 |
-| bank cells | 26,000 planned | 31,198 at synthesis, 32,915 placed, 42,748 after the tree | bank-place-6, bank-cts-3 |
-| top's own cells | 17,000 planned | 56,231 placed, with scan | top-place-9 |
-| SLVT share | at most 25% of cells | 14.1% of the bank's cells after its tree | bank-cts-3 |
-| bank skew | at most 80 ps | 95.9 ps slow (open), 44.9 ps fast, placement parasitics | bank-cts-3 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS -222 ps over 1,049 of 17,308 endpoints (open) | bank-signoff-1 |
+| hold, bank | met at every corner | sign-off: -8, -15 and -18 ps at the slow, typical and fast corners on scan links (open) | bank-signoff-1 |
+| core clock, top | 1.0 GHz | after the tree, slow corner, placement parasitics: WNS -37 ps, TNS -1.37 ns | top-cts-4 |
+| hold, top | met at every corner | after the tree: -343 ps, with 6,920 hold buffers (open) | top-cts-4 |
+| bank skew | at most 80 ps | 142.3 ps slow, 82.0 ps fast, routed parasitics, macros' clock pins included (open); signoff's own figure over registers 98.1 ps | bank-route-7 |
+| hold-buffer area, bank | under 8% of cell area | 8.78% (open) | bank-route-7 |
+| bank utilization | 52% | 52.0% placed; routed 59.6% (cells, taps and macros over the core) and 56.7% (standard cells over the core less macros and halos) (open) | bank-place-6, bank-route-7 |
+| SLVT share | at most 25% of cells | 14.1% of the bank's cells | bank-route-7 |
+| bank cells | 26,000 planned | 31,193 at synthesis, 32,915 placed, 42,748 routed | bank-signoff-1 |
+| top's own cells | 17,000 planned | 55,386 placed with scan, 63,992 after the tree | top-place-10, top-cts-4 |
+| bank routing | no violation | 335 detailed-route markers at the south ends of two register files; no antenna violation (open) | bank-route-7 |
+| bank DRC and LVS | clean | DRC 26 markers in four rules, LVS 24 shorts, all at those detours (open) | bank-signoff-1 |
+| bank IR drop | 1% | 1.01% VDD, 1.08% VSS (open) | bank-signoff-1 |
+| bank power | none | 54.8 mW on the sign-off workload | bank-signoff-1 |
+| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through the final netlist | scan-shift-3 |
 | throughput, hits spread across banks | at least 0.99 flit per cycle | 1.000 | testbench run test=workload |
 | throughput, scattered hits | none | 0.806 flit per cycle | testbench run test=scattered |
 | hit latency | at most 12 cycles | 11 | testbench run test=latency |
 | one-bank drain | at least 0.99 element per cycle | 1.000 | testbench run test=one_bank |
-| testbench | every run passes | 12 of 12 runs pass on the RTL at both levels | signoff bench |
+| testbench | every run passes | every run passes on the RTL at both levels, and on the bank's synthesized and final netlists | signoff bench, gatesim (bank-signoff-1) |
 | coverage | 90% of lines and branches | top 99.8% lines, 99.7% branches; bank 99.4% and 99.3% | signoff coverage |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 and 17, bank 30 and 19; survivors argued | mutants-2 |
-| routing, GDS, flat timing, IR drop, DRC, LVS | see the specification | not yet measured | none |
+| equivalence | final netlist equal to synthesized and RTL | bank: passed | bank-signoff-1 |
+
+The top has no GDS yet and no whole sign-off run: its global route ended with
+279 cells over (top-route-3), and its detailed route is in progress
+(top-route-4). Flat timing across the hierarchy, the IR split between the
+levels and the top's scan shift on final netlists wait for it.
 
 ## RTL freeze
 
@@ -59,25 +71,37 @@ Closed: the specification, interface, design review (with the second review's
 four cases) and model checking; the RTL of both levels, frozen; the Murphi
 models (`make model`); the testbench with its twelve runs and its coverage;
 the constraints of both levels in both modes; the scan chains of both levels
-with their shift simulations (`make scan-shift-bank`, `make scan-shift-top`,
-on placed netlists); the four-state reset simulation (`make four-state`, in
-CI); the project's own measurement scripts (`make metrics`, each seen to fail
-once); the flow through the bank's clock tree and the top's placement.
+with their shift simulations (`make scan-shift-bank`, `make scan-shift-top`);
+the four-state reset simulation (`make four-state`, in CI); the project's own
+measurement scripts (`make metrics`, each seen to fail once); the bank's flow
+to GDS with its views for the top, and its whole sign-off run
+(runs/bank-signoff-1.rst), every miss of which is in `signoff/pending`.
 
 Open:
-- The bank's routing. Nets from the register files' pins to logic placed east
-  of them cross the macros, which block every horizontal layer, and the global
-  route ends with about 1,100 cells over, and the detailed route stalled near
-  330 violations at the south ends of two register files (runs/bank-route-1.rst,
-  run bank-route-6). The floorplan needs the macros turned, or a blockage east
-  of the last macro.
+- The bank's floorplan. Nets from the register files' pins to logic placed
+  east of them cross the macros, which block every horizontal layer; global
+  route leaves about 1,050 cells over and detailed route 335 markers at the
+  south ends of two register files (runs/bank-route-1.rst, bank-route-7), and
+  sign-off's routing, drc and lvs fail there. Turning the last register file
+  east made it worse (runs/bank-fp-1.rst).
+- The bank's timing after routing: no repair follows its own global route, so
+  sign-off reads setup -222 ps, hold -18 ps on scan links, 829 slew misses and
+  three clock-slew misses; IR drop is 1.08% against 1%.
 - The bank's tree clocks its 338 clock gates about 170 ps ahead of the
-  registers that make their enables (runs/bank-cts-2.rst). Repair brings setup
-  to -47 ps, and hold repair then adds 5,491 buffers, mostly on the scan
-  chains, which lifts utilization from 52% to 59.6%.
-- GDS, the routed bank's views, the top's tree and routing, every whole
-  sign-off run, flat timing, IR drop, and the top's and bank's figures from
-  the project's scripts on final databases.
+  registers that make their enables (runs/bank-cts-2.rst); hold repair then
+  adds buffers, mostly on the scan chains, which lifts utilization from 52%
+  to 59.6% and the hold buffers to 8.78% of cell area; the routed skew is
+  142 ps at the slow corner.
+- The top's tree (runs/top-cts-1.rst): the tree builder balances the free
+  registers against the banks' clock-tree paths but leaves the 33 gated
+  branches about 470 ps early, so hold repair adds 6,920 buffers and still
+  misses by 343 ps; the bank's gate-balancing script did not mend it at the
+  top (top-cts-5).
+- The top's routing, GDS and whole sign-off run. Its own global-route step
+  (as the bank's) left 279 cells over; the first round of detailed route
+  runs at about 5 minutes for each tenth of the die, with 11,768 violations
+  at a fifth (top-route-3). Flat timing, the IR split and the top's scan shift
+  on final netlists wait for it.
 - Mutant survivors top 23, 95, 102, 106 and bank 105 are argued as invisible
   at the ports in runs/mutants-2.rst, from the RTL, not proved.
 - Both levels are over their planned cell counts; the causes are in the
