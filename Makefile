@@ -54,7 +54,7 @@ bank-cts: bank-place
 	$(call stage,cts,$(BANK_STAMPS)/place $(BANK_COMMON) flow/amo_bank/clock.mk flow/amo_bank/clock.tcl flow/amo_bank/clock_repair.tcl flow/lib/clock_balance.tcl,$(BANK_ORFS) do-cts)
 
 # The detailed router's rounds are capped: on the floorplan of bank-route-6 it stopped gaining after
-# its seventh, at about 10 minutes a round.
+# its seventh, at about 10 minutes a round. The router's end iteration counts from 0, so 8 gives nine.
 BANK_DRT_ITERATIONS ?= 8
 # The bank's own global route (flow/amo_bank/global_route.tcl) lets the overflow over the register
 # files through to the detailed router; the stock step's later incremental routes stop on it.

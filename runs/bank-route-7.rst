@@ -3,15 +3,15 @@ bank-route-7: the bank routed as it stands, to GDS
 
 The tree of bank-cts-3 and the global route of bank-route-6 (flow/amo_bank/
 global_route.tcl, congestion let through), then the stock detailed route capped
-at eight rounds (BANK_DRT_ITERATIONS in the Makefile), the stock fill and
+with -droute_end_iter 8 (BANK_DRT_ITERATIONS in the Makefile), which runs nine rounds, 0 to 8, the stock fill and
 finish steps, the bank's views one corner a session, and the GDS (make
 bank-gds), at 8 threads on commits 2d0f846 and 90d1368 (GDS). The run repeated bank-route-6
 exactly as far as that one went: the same 19,200 violations after the first
 round and 4,223 after the second. Global route gave the same overflow (1,046
 cells: M2 219, M3 75, M4 727, M5 25). Detailed route took 83 minutes::
 
-    round     0       1      2     3     4     5     6     7
-    left  19,200  4,223  3,416   830   431   381   340   335
+    round     0       1      2     3     4     5     6     7     8
+    left  19,200  4,223  3,416   830   431   381   340   338   335
 
     [INFO ANT-0002] Found 0 net violations.
     [INFO ANT-0001] Found 0 pin violations.

@@ -34,7 +34,7 @@ ci-rehearsal-2,2026-12-21,both,CI,,,,,,,,,bbb6a3e,clean clone with an empty HOME
 bank-route-6,2026-12-21,amo_bank,detailed route (unfinished),-0.168,-51.77,-0.019,1107 gcells,319,,,,6b8cc19,own global-route step with congestion let through; timing at global route; detailed route plateaued near 320 violations and was stopped in its eleventh iteration at the south ends of g_data[3] and g_data[1]
 bank-partial-1,2026-12-21,amo_bank,sign-off groups,,,,,,,31193,,6b8cc19,signoff --only equiv rtl structure crossings size: size passed (31193 synthesized cells); the others need the final database, which does not exist yet
 bank-fp-1,2026-12-21,amo_bank,global route (trial),-0.327,-184.08,-0.058,3582 gcells,,6391.6,43282,60.1,2d0f846,g_data[3] turned to face east with a keep-out beside it and a band under the row (uncommitted trial); overflow tripled and setup fell; rejected
-bank-route-7,2026-12-21,amo_bank,detailed route and GDS,,,,1046 gcells,335,6317.2,42748,59.6,2d0f846,detailed route capped at eight rounds (83 min on 8 threads); no antenna violations; finish and GDS with the markers in place; views for the top one corner a session
+bank-route-7,2026-12-21,amo_bank,detailed route and GDS,,,,1046 gcells,335,6317.2,42748,59.6,2d0f846,detailed route capped at end iteration 8 (nine rounds; 83 min on 8 threads); no antenna violations; finish and GDS with the markers in place; views for the top one corner a session
 top-place-10,2026-12-21,lyttelton_amo,placement,-0.002,-0.00,-0.156,,,8074.2,55386,71.4,2d0f846,placed again after the routed bank's abstract replaced the placed one; views of bank-place-6; ideal clock
 top-cts-1,2026-12-21,lyttelton_amo,clock tree (stopped),-0.510,-111.39,,,,,,,90d1368,CTS-0179 on every reg_clk register: 40 delay buffers ahead of the divider's gate; repair made no progress at scan_out; stopped
 top-cts-2,2026-12-21,lyttelton_amo,clock tree (stopped),-0.213,-84.71,,,,,,,0e65405,generated clock deleted while the tree is built: no delay buffers ahead of the divider; repair on all 459 endpoints spent its rounds on scan links from lockup latches; stopped
@@ -47,3 +47,4 @@ scan-shift-3,2026-12-21,amo_bank,scan shift,,,,,,,,,90d1368,make scan-shift-bank
 bank-signoff-1,2026-12-21,amo_bank,sign-off (whole),-0.222,-93.3,-0.018,,365,6317.2,42748,59.6,90d1368,SIGNOFF FAIL: routing ir drc lvs slack clocks electrical record; 20 checks passed; 33 min
 bank-signoff-2,2026-12-21,amo_bank,sign-off (whole; --record),-0.222,-93.3,-0.018,,365,6317.2,42748,59.6,122a7c7,SIGNOFF OPEN: routing ir drc lvs slack clocks electrical open in signoff/pending; 20 passed; figures written to runs/signoff.csv; 105 min with -j 4 beside other runs
 top-route-3,2026-12-21,lyttelton_amo,global route and detailed route (stopped),-0.250,-95.26,-0.389,279 gcells,,,,,d3075e1,own global route: overflow M2 84 M3 1 M4 94 M6 100 at 24 to 52% usage; detailed route's first round at about 5 min a tenth with 11768 violations at a fifth; stopped
+top-route-4,2026-12-21,lyttelton_amo,detailed route (stopped),,,,,50491,,,,1503226,end iteration 1 runs two rounds: the first took 51 min (peak 21.9 GB) and left 50491 violations (eolKeepOut 12978 and shorts 6214 on M2); stopped in the second for the hand-off; no GDS

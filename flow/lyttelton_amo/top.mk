@@ -75,8 +75,9 @@ top-grt: top-cts
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/lyttelton_amo/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 
 # The first round of detailed route on top-cts-4 ran at about 5 minutes for each tenth of the die,
-# with 11,768 violations at a fifth (top-route-3), so the first full pass takes one round, which
-# overrides the bound in TOP_LATE_SETTINGS. The kit has no antenna rules (the bank's route found no
+# with 11,768 violations at a fifth (top-route-3), so the first full pass bounds the rounds more
+# tightly, which overrides the bound in TOP_LATE_SETTINGS. The router's end iteration counts from 0:
+# 1 runs two rounds, and the first alone took 43 minutes and left 50,491 violations (top-route-4). The kit has no antenna rules (the bank's route found no
 # violation), so no antenna repair follows.
 TOP_ROUTE_ROUNDS ?= 1
 top-route: top-grt

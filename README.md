@@ -38,13 +38,13 @@ problems, and closure follows.
 | hold-buffer area, bank | under 8% of cell area | 8.78% (open) | bank-route-7 |
 | bank utilization | 52% | 52.0% placed; routed 59.6% (cells, taps and macros over the core) and 56.7% (standard cells over the core less macros and halos) (open) | bank-place-6, bank-route-7 |
 | SLVT share | at most 25% of cells | 14.1% of the bank's cells | bank-route-7 |
-| bank cells | 26,000 planned | 31,193 at synthesis, 32,915 placed, 42,748 routed | bank-signoff-1 |
+| bank cells | 26,000 planned | 31,193 at synthesis, 32,915 placed, 42,748 routed | bank-place-6, bank-signoff-1 |
 | top's own cells | 17,000 planned | 55,386 placed with scan, 63,992 after the tree | top-place-10, top-cts-4 |
 | bank routing | no violation | 335 detailed-route markers at the south ends of two register files; no antenna violation (open) | bank-route-7 |
-| bank DRC and LVS | clean | DRC 26 markers in four rules, LVS 24 shorts, all at those detours (open) | bank-signoff-1 |
+| bank DRC and LVS | clean | DRC 26 markers in four rules in the 36 of 153 windows that the deck ran, LVS 24 shorts, all at those detours (open) | bank-signoff-1 |
 | bank IR drop | 1% | 1.01% VDD, 1.08% VSS (open) | bank-signoff-1 |
 | bank power | none | 54.8 mW on the sign-off workload | bank-signoff-1 |
-| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through the final netlist | scan-shift-3 |
+| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through the final netlist; top: 16 chains shift through the placed netlists, not yet through final ones | scan-shift-3, scan-shift-2 |
 | throughput, hits spread across banks | at least 0.99 flit per cycle | 1.000 | testbench run test=workload |
 | throughput, scattered hits | none | 0.806 flit per cycle | testbench run test=scattered |
 | hit latency | at most 12 cycles | 11 | testbench run test=latency |
@@ -55,9 +55,10 @@ problems, and closure follows.
 | equivalence | final netlist equal to synthesized and RTL | bank: passed | bank-signoff-1 |
 
 The top has no GDS yet and no whole sign-off run: its global route ended with
-279 cells over (top-route-3), and its detailed route is in progress
-(top-route-4). Flat timing across the hierarchy, the IR split between the
-levels and the top's scan shift on final netlists wait for it.
+279 cells over (top-route-3), and the first round of its detailed route took
+51 minutes and left 50,491 violations, most on M2 (top-route-4). Flat timing
+across the hierarchy, the IR split between the levels and the top's scan
+shift on final netlists wait for it.
 
 ## RTL freeze
 
@@ -98,10 +99,11 @@ Open:
   misses by 343 ps; the bank's gate-balancing script did not mend it at the
   top (top-cts-5).
 - The top's routing, GDS and whole sign-off run. Its own global-route step
-  (as the bank's) left 279 cells over; the first round of detailed route
-  runs at about 5 minutes for each tenth of the die, with 11,768 violations
-  at a fifth (top-route-3). Flat timing, the IR split and the top's scan shift
-  on final netlists wait for it.
+  (as the bank's) left 279 cells over (top-route-3); the first round of
+  detailed route took 51 minutes and left 50,491 violations, most of them
+  end-of-line keep-outs and shorts on M2 (runs/top-route-1.rst, top-route-4).
+  Flat timing, the IR split and the top's scan shift on final netlists wait
+  for it.
 - Mutant survivors top 23, 95, 102, 106 and bank 105 are argued as invisible
   at the ports in runs/mutants-2.rst, from the RTL, not proved.
 - Both levels are over their planned cell counts; the causes are in the
