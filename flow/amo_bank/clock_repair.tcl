@@ -10,8 +10,11 @@ estimate_parasitics -placement
 
 # gated branches shallower than the deepest are brought to the free registers' median
 # a second and third pass catch branches that one step of delay left short
+# and the register files' clock pins to the same median
 foreach pass {1 2 3} {
-  if {[clock_gate_balance BUFx4_ASAP7_75t_L 18 10] == 0} {
+  set added [clock_gate_balance BUFx4_ASAP7_75t_L 18 10]
+  incr added [macro_clock_balance $::macro_clock_pins BUFx4_ASAP7_75t_L 18 10]
+  if {$added == 0} {
     break
   }
   detailed_placement

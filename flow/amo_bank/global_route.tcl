@@ -21,16 +21,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair on global-route parasitics
+# Repair on global-route parasitics. Slew is repaired 20% inside the limit, since after a repair to
+# the limit on this estimate the extracted slews of bank-route-9 reached 232 ps against 200.
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-# Here the margin is 10 ps, and the rounds are bounded: on bank-fp-2 setup repair stalled at -46 ps
-# on one clock-gate enable for over a thousand rounds.
-set ::env(SETUP_SLACK_MARGIN) 10
+# Here the margin is 30 ps, since bank-route-9 lost 20 ps from this estimate to the extracted
+# parasitics (-8 ps here, -28 ps at sign-off); the rounds are bounded, since on bank-fp-2 setup
+# repair stalled at -46 ps on one clock-gate enable for over a thousand rounds.
+set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -setup -max_iterations 300
 repair_timing_helper -hold -max_buffer_percent 5
 global_route -start_incremental
@@ -45,8 +48,13 @@ write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 
+# The guides come from the route after the repair, so its report judges the stage. The first route's
+# report counts the 2D edges that it left over, which its layer assignment may still fit (bank-route-10:
+# two edges over by one track, and a total overflow of 0 on every layer); it is counted for the record.
 foreach report [list $congestion $congestion_post_repair] {
-  if {[file exists $report] && [regexp {violation type} [read [open $report]]]} {
-    utl::error FLW 942 "global route leaves overflow, see [file tail $report]"
-  }
+  set edges [expr {[file exists $report] ? [regexp -all {violation type} [read [open $report]]] : 0}]
+  utl::info FLW 943 "[file tail $report]: $edges congested edges"
+}
+if {[file exists $congestion_post_repair] && [regexp {violation type} [read [open $congestion_post_repair]]]} {
+  utl::error FLW 942 "global route leaves overflow, see [file tail $congestion_post_repair]"
 }

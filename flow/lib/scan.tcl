@@ -143,11 +143,28 @@ proc scan_stitch_chains {in_ports out_ports buffer_master {row_height 5.4}} {
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    $buffer setLocation {*}[$inst getLocation]
+    # The buffer stands at the port, and the link from the last flop to it is an inner net that
+    # repair_design can buffer; the repair leaves a net into an output port unbuffered, so a buffer
+    # at the last flop drove up to 130 um into the port (315 ps of slew at sign-off, bank-signoff-5).
+    $buffer setLocation {*}[scan_port_location $block $out $buffer]
     $buffer setPlacementStatus PLACED
     utl::info FLW 903 "chain $chain: [expr {$end - $start}] flops, output [expr {($end - $start) % 2 ? {inverted} : {true}}]"
     set start $end
   }
+}
+
+# the nearest place inside the core to a port's pin, for a cell of the given instance's size
+proc scan_port_location {block bterm inst} {
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x_max [expr {[$core xMax] - [$master getWidth]}]
+  set y_max [expr {[$core yMax] - [$master getHeight]}]
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), $x_max)}]
+  set y [expr {min(max($y, [$core yMin]), $y_max)}]
+  return [list $x $y]
 }
 
 proc scan_output_net {block inst} {
