@@ -68,11 +68,25 @@ bank-route: bank-grt
 	  $(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    DETAILED_ROUTE_END_ITERATION=$(BANK_DRT_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=1)
 
+# The last repair on the routed database (flow/eco/base.tcl), with parasitics extracted at both corners:
+# cells on failing setup paths swap to a faster Vt of the same footprint, 10 ps past zero for what flat
+# timing loses inside a block, so that the routed wires stay as they are. One session chooses the swaps
+# and a second, without the global router, makes them on the router's database and writes the one that
+# the final step reads.
+BANK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20
+.PHONY: bank-eco
+bank-eco: bank-route
+	$(call stage,eco,$(BANK_STAMPS)/route $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl,\
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_fillcell.odb \
+	    $(BANK_ECO_SETTINGS) && \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_fillcell.odb \
+	    ECO_ROUTED=5_route.odb)
+
 # OpenROAD's power-grid analysis marks every rail of this floorplan unconnected once the register
 # files' own grid is defined, although the core grid alone passes (bank-route-9); the final report
 # leaves it out, and sign-off's ir check judges the grid.
-bank-final: bank-route
-	$(call stage,final,$(BANK_STAMPS)/route $(BANK_COMMON),$(BANK_ORFS) do-finish PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=)
+bank-final: bank-eco
+	$(call stage,final,$(BANK_STAMPS)/eco $(BANK_COMMON),$(BANK_ORFS) do-finish PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=)
 
 # the stock finish step writes no GDS; the register files have none, so their cells stay empty
 .PHONY: bank-gds

@@ -19,7 +19,7 @@ ECO_HOLD_AREA_PCT ?= 8
 ECO_SETTINGS = ECO_CHANGE_PCT=$(ECO_CHANGE_PCT) ECO_HOLD_AREA_PCT=$(ECO_HOLD_AREA_PCT) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_DATA_SLEW_PS=$(ECO_DATA_SLEW_PS) \
   ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS) ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_SETUP_REPAIRS=$(ECO_SETUP_REPAIRS)
-ECO_SCRIPTS = flow/eco/eco.tcl flow/lib/report.tcl
+ECO_SCRIPTS = flow/eco/eco.tcl flow/eco/common.tcl flow/lib/report.tcl
 ECO_REPORTER = flow/eco/report.py flow/eco/figures.tcl flow/eco/cells.tcl
 ECO_REPORT_CAPS = --change-pct $(ECO_CHANGE_PCT) --slvt-pct $(ECO_SLVT_PCT) --hold-area-pct $(ECO_HOLD_AREA_PCT)
 
@@ -64,17 +64,15 @@ ECO_BANK_ORFS = $(BANK_ORFS) WORK_HOME=$(ECO_BANK_WORK) FLOW_VARIANT=prod NUM_CO
 ECO_BANK_INPUTS = $(ECO_BANK_START) $(sort $(ECO_BANK_SPEF_SLOW) $(ECO_BANK_SPEF_FAST)) $(BANK_COMMON) \
   flow/eco/amo_bank_func.sdc $(ECO_SCRIPTS)
 
-.PHONY: eco-bank eco-bank-repair eco-bank-route eco-bank-final eco-bank-views eco-bank-report eco-check-macros-bank
-eco-bank-repair: $(ECO_BANK_AFTER)
-	$(call eco_stage,$(ECO_BANK_STAMPS),bank-repair,$(ECO_BANK_INPUTS),\
+.PHONY: eco-bank eco-bank-route eco-bank-final eco-bank-views eco-bank-report eco-check-macros-bank
+# The repair and the route of the touched nets run in one session: read from a file in a session of its
+# own, the router took every net's stored guides and routed the whole block over its wires again.
+# The bank's base route peaked at 15.8 GB (bank-route-8), and the ECO's route needs about as much.
+eco-bank-route: $(ECO_BANK_AFTER)
+	$(call eco_stage,$(ECO_BANK_STAMPS),bank-route,$(ECO_BANK_INPUTS) flow/eco/route.tcl,\
 	  $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
 	    ECO_START=$(ECO_BANK_START) ECO_SPEF_SLOW=$(ECO_BANK_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_BANK_SPEF_FAST) \
-	    ECO_SDC=$(CURDIR)/flow/amo_bank/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/amo_bank_func.sdc)
-
-# The bank's base route peaked at 15.8 GB (bank-route-8), and the ECO's route needs about as much.
-eco-bank-route: eco-bank-repair
-	$(call eco_stage,$(ECO_BANK_STAMPS),bank-route,$(ECO_BANK_STAMPS)/bank-repair $(BANK_COMMON) flow/eco/route.tcl,\
-	  $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route \
+	    ECO_SDC=$(CURDIR)/flow/amo_bank/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/amo_bank_func.sdc \
 	    ECO_DRT_ITERATIONS=$(ECO_BANK_DRT_ITERATIONS))
 
 # the stock final step extracts the prod's parasitics and writes its netlist; the GDS merge follows
@@ -133,16 +131,13 @@ ECO_TOP_ORFS = $(TOP_ORFS_FINAL) BANK_LEF=$(ECO_BANK_RESULTS)/amo_bank.lef BANK_
 ECO_TOP_INPUTS = $(ECO_TOP_START) $(sort $(ECO_TOP_SPEF_SLOW) $(ECO_TOP_SPEF_FAST)) $(ECO_TOP_BANK) $(TOP_COMMON) \
   flow/eco/lyttelton_amo_func.sdc $(ECO_SCRIPTS)
 
-.PHONY: eco-top eco-top-repair eco-top-route eco-top-final eco-top-views eco-top-report eco-check-macros-top
-eco-top-repair: eco-bank-views $(ECO_TOP_AFTER)
-	$(call eco_stage,$(ECO_TOP_STAMPS),top-repair,$(ECO_TOP_INPUTS),\
+.PHONY: eco-top eco-top-route eco-top-final eco-top-views eco-top-report eco-check-macros-top
+# repair and route in one session, as for the bank
+eco-top-route: eco-bank-views $(ECO_TOP_AFTER)
+	$(call eco_stage,$(ECO_TOP_STAMPS),top-route,$(ECO_TOP_INPUTS) flow/eco/route.tcl,\
 	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
 	    ECO_START=$(ECO_TOP_START) ECO_SPEF_SLOW=$(ECO_TOP_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_TOP_SPEF_FAST) \
-	    ECO_SDC=$(CURDIR)/flow/lyttelton_amo/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/lyttelton_amo_func.sdc)
-
-eco-top-route: eco-top-repair
-	$(call eco_stage,$(ECO_TOP_STAMPS),top-route,$(ECO_TOP_STAMPS)/top-repair $(ECO_TOP_BANK) $(TOP_COMMON) flow/eco/route.tcl,\
-	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=eco_route \
+	    ECO_SDC=$(CURDIR)/flow/lyttelton_amo/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/lyttelton_amo_func.sdc \
 	    ECO_DRT_ITERATIONS=$(ECO_TOP_DRT_ITERATIONS))
 
 eco-top-final: eco-top-route
