@@ -68,6 +68,14 @@ bank-route: bank-grt
 	  $(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    DETAILED_ROUTE_END_ITERATION=$(BANK_DRT_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=1)
 
+# a second detailed route where the first left markers (flow/amo_bank/route_fix.tcl)
+BANK_ROUTE_FIX_ITERATIONS ?= 3
+.PHONY: bank-route-fix
+bank-route-fix: bank-route
+	$(call stage,route-fix,$(BANK_STAMPS)/route $(BANK_COMMON) flow/amo_bank/route_fix.tcl,\
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/amo_bank/route_fix.tcl RUN_LOG_NAME_STEM=5_3_route_fix \
+	    ROUTE_FIX_ITERATIONS=$(BANK_ROUTE_FIX_ITERATIONS))
+
 # The last repair on the routed database (flow/eco/base.tcl), with parasitics extracted at both corners:
 # cells on failing setup paths swap to a faster Vt of the same footprint, 10 ps past zero for what flat
 # timing loses inside a block, so that the routed wires stay as they are. One session chooses the swaps
@@ -75,11 +83,11 @@ bank-route: bank-grt
 # the final step reads.
 BANK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20
 .PHONY: bank-eco
-bank-eco: bank-route
-	$(call stage,eco,$(BANK_STAMPS)/route $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl,\
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_fillcell.odb \
+bank-eco: bank-route-fix
+	$(call stage,eco,$(BANK_STAMPS)/route-fix $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl,\
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_fix.odb \
 	    $(BANK_ECO_SETTINGS) && \
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_fillcell.odb \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_fix.odb \
 	    ECO_ROUTED=5_route.odb)
 
 # OpenROAD's power-grid analysis marks every rail of this floorplan unconnected once the register

@@ -1,5 +1,6 @@
 # The base's last repair, on its routed database with parasitics extracted at both corners: cells on
-# failing setup paths swap to a faster Vt flavor of the same footprint, so that no wire changes and the
+# failing setup paths, and the drivers of nets over the slew limit, swap to a faster Vt flavor of the
+# same footprint, so that no wire changes and the
 # router's database stays routed (make bank-eco). This session chooses the swaps; flow/eco/swap.tcl
 # makes them. Repairs that need new cells or other footprints would
 # need the whole block routed again: the router, given a routed database, routes every net over its
@@ -44,6 +45,59 @@ while {$round < $::env(ECO_SETUP_ROUNDS)} {
   }
 }
 corner_figures setup
+
+# Slew: the drivers of pins over the limit swap to the fastest flavor of their footprint. bank-route-10
+# left 73 to 99 pins a few per cent over 200 ps, on nets that a buffer would mend only with new wires.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc fastest_flavor {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+set round 0
+while {$round < $::env(ECO_SETUP_ROUNDS)} {
+  set drivers [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [$inst getMaster]
+    set fast [fastest_flavor $master]
+    if {[$inst isDoNotTouch] || [$master isSequential] || $fast eq "NULL" || $fast eq $master} {
+      continue
+    }
+    replace_cell $name [$fast getName]
+    incr swapped
+  }
+  incr round
+  puts "eco slew round $round: $swapped drivers swapped, [sta::max_slew_violation_count] slew pins fail"
+  if {$swapped == 0} {
+    break
+  }
+}
+corner_figures slew
 eco_thaw $frozen
 
 # every change must keep its cell's footprint and place, or the wires no longer fit

@@ -1,0 +1,27 @@
+# A second detailed route on the router's database where its rounds stopped gaining with markers left
+# (bank-route-10: 17, 10, 9 and 9 over the last four rounds, among them a short of a signal to VSS on M3).
+# A router started anew on a routed database rips up and routes again round its markers, with its
+# first round's wider reach. Without markers the database passes through as it is.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $report]} {
+  utl::error FLW 989 "no report of the detailed route: $report"
+}
+set markers [regexp -all {violation type} [read [open $report]]]
+utl::info FLW 990 "the detailed route left $markers markers"
+set fixed $::env(REPORTS_DIR)/5_route_fix_drc.rpt
+file delete -force $fixed
+if {$markers > 0} {
+  set arguments [list -droute_end_iter $::env(ROUTE_FIX_ITERATIONS) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_fix.log]
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  log_cmd detailed_route {*}$arguments
+  set left [expr {[file exists $fixed] ? [regexp -all {violation type} [read [open $fixed]]] : 0}]
+  utl::info FLW 991 "the second route left $left markers"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_3_fix.odb
