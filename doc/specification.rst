@@ -698,6 +698,40 @@ scan. Register groups that load together (a tag entry, a pending entry, a
 queue entry, the fill and writeback registers) are clock-gated, so they need
 no enable multiplexers.
 
+Bank clock tree and last repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder builds the bank's tree of ``BUFx12`` buffers with its wires
+estimated on M5, where they are routed. It takes the register files' clock
+pins off the tree first, since it would otherwise give them a tree of their
+own, and hangs each on the nearest leaf afterwards. A leaf's driver comes
+before the registers further down its net, so the register files were clocked
+about 100 ps before the latest registers (105.8 ps of skew at the slow corner
+on run bank-route-9). Delay is therefore put ahead of each register file's
+clock pins, in steps of a ``BUFx4``, until their latest arrival meets the
+median arrival of the registers that no clock gate drives, as for the gated
+branches (``flow/lib/clock_balance.tcl``). On run bank-route-10 this put nine
+buffers ahead of four register files, and the routed skew came to 84.1 ps at
+the slow corner: the rule rounds up, so ``g_data[1]`` came 26 ps after the
+latest register. Rounding to the nearest step is the next change; it has not
+been run.
+
+Each scan chain follows the clock gates' branches, so that a scan link joins
+registers that share a branch, and its output buffer stands at its port: the
+repair does not buffer a net that ends at an output port, and a buffer at the
+chain's last register drove up to 130 um of wire (315 ps at ``scan_out[5]``
+on bank-route-9).
+
+Global route repairs slew 20% inside the limit and setup 30 ps past zero on
+its own parasitics, since bank-route-9 lost 20 ps of setup and up to 16% of
+slew from that estimate to the extracted parasitics. After the detailed route,
+a second route runs where the first left markers (bank-route-10 left nine;
+that stage has not yet run to its end), and the last repair reads
+parasitics extracted at both corners and swaps cells to a faster Vt of the
+same footprint, so that no wire changes (``make bank-eco``). Repairs that add
+or resize cells are left out of it, because the detailed router, given a
+routed database, routes the whole block again.
+
 Die and spine
 ~~~~~~~~~~~~~
 

@@ -84,3 +84,11 @@ metrics-r9,2026-12-22,amo_bank,metrics,,,,,,5941.9,38842,51.5,0e8c5c9,make metri
 bank-signoff-4,2026-12-22,amo_bank,sign-off (whole; --record),-0.028,,0.009,,0,5898.6,37355,55.8,0e8c5c9,SIGNOFF FAIL on bank-route-9: 20 passed; grid failed (OpenROAD's connectivity fault), routing drc lvs clocks failed only on stale pending rows; open ir slack electrical; 28 min at -j 8
 ci-rehearsal-5,2026-12-22,both,CI,,,,,,,,,cc361da,clean clone with an empty HOME and a read-only copy of the shared folder beside it: ci: 7 passed 0 failed in 1394 s (nice -n 10 beside a sign-off run)
 bank-signoff-5,2026-12-22,amo_bank,sign-off (whole; --record),-0.028,,0.009,,0,5898.6,37355,55.8,258e105,SIGNOFF OPEN on bank-route-9 with the stale rows removed: 24 passed; open grid and ir (OpenROAD's connectivity fault) slack and electrical; 31 min at -j 8
+top-grt-probe-1,2026-12-22,lyttelton_amo,global route (probes),,,,43 gcells,,,,,f20fdd8,probes on the top trial's 4_cts.odb (commit 68d2611 flow): with the tree's non-default rule global route dropped the rule one net at a time and did not end; without it 6688 gcells over after 2 rounds and overflow left after 30; with every other M6 strap removed 43 after 30 rounds (63 min); the overflow stands at the dispatch window (x 140 to 200 um) (runs/top-grt-probe-1.rst)
+top-spine-100,2026-12-22,lyttelton_amo,placement to global route (trial),-0.038,-0.66,-0.153,,,11080.3,79167,68.4,2aa5150,SPINE_HEIGHT=100 on make's command line with bank-route-9's views: placement repair buffered 7380 nets to the 140 ps target (15904 buffers) and the top came to 69791 cells placed and 79167 after the tree; global route stopped at its 13th extra round to free the cores (runs/top-grt-probe-1.rst)
+bank-route-10,2026-12-22,amo_bank,synthesis to GDS and views,0.003,0.00,0.002,0,9,5982.2,38299,56.4,9c3077a,scan_out buffers at their ports; register files' clock pins balanced (9 buffers); global-route repair slew 20% inside and setup 30 ps past zero; global route 0 overflow after repair (-132 to -21 ps); detailed route 9 rounds 2 h 2 min 18.1 GB to 9 markers; last repair 706 Vt swaps -36.4 to +3 ps with extracted parasitics (runs/bank-route-10.rst)
+bank-signoff-6,2026-12-22,amo_bank,sign-off (whole),-0.002,,0.002,,9,5982.2,38299,56.4,9c3077a,SIGNOFF FAIL on bank-route-10: 22 passed; failed routing (the router's 9 markers) lvs (1 short to VSS) and record (run without --record); open grid and ir (tool rows) slack (-2.0 ps on 2 endpoints) electrical (73/91/99 pins on 3 nets of elem_set's fan-out); 32 min at -j 8
+metrics-r10,2026-12-22,amo_bank,metrics,,,,,,,,52.3,9c3077a,make metrics-bank-area metrics-bank-clock-slow metrics-bank-clock-fast on bank-route-10: utilization 52.3%; SLVT 15.8% of logic cells; hold buffers 4.38%; skew 84.1 ps slow (FAIL; g_data[1] 26 ps after the latest register) and 45.4 ps fast
+scan-shift-9,2026-12-22,amo_bank,scan shift,,,,,,,,,9c3077a,make scan-shift-bank on bank-route-10's 6_final.v: 8 chains of 1035 and 1036 flops shift 1100 cycles with no mismatch; 1 min 29 s
+eco-size-2,2026-12-22,amo_bank,ECO size,-0.002,,0.002,,,5982.2,38299,,9c3077a,flow/eco/report.py without --prod on bank-route-10 with bank-signoff-6's parasitics: 4 hold endpoints at 10 ps and 119 data nets over 140 ps; about 123 changes against 1149 (3%)
+ci-rehearsal-6,2026-12-22,both,CI rehearsal,,,,,,,,,98554f2,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 1471 s

@@ -12,10 +12,9 @@ The design is built in the ASAP7 PDK at 1.0 GHz as one top level
 with 40 register-file macros in all. The specification, the interface, the
 design review and the model checking are in `doc/` (reStructuredText).
 
-![amo_bank routed](runs/bank-route-9.png)
+![amo_bank routed](runs/bank-route-10.png)
 
-The bank routed with no detailed-route violation (run bank-route-9), its M4
-wires shown: the five register files stand in two columns against the west
+The bank as routed in run bank-route-10, its M4 wires shown: the five register files stand in two columns against the west
 and east edges, pin edges inward, and every signal pin is on the south edge.
 The top places the eight banks in two rows about a 90 um spine that holds its
 own logic; the other pictures are in `runs/`.
@@ -25,10 +24,13 @@ own logic; the other pictures are in `runs/`.
 Figures are from the runs named, at the commit given in `runs/runs.csv` and
 `runs/signoff.csv`; the register files have typical-only Liberty, so every
 timing figure that includes them is an estimate. Nothing is signed off. The
-bank was rebuilt on its new floorplan (bank-route-9) and judged by two whole
-sign-off runs: bank-signoff-4 found routing, drc, lvs and clocks passing under
-rows that no longer fail, and bank-signoff-5, on the list without them, says
-SIGNOFF OPEN (24 passed; open: grid, ir, slack, electrical). The top has not been rebuilt on the new bank:
+bank was rebuilt on its new floorplan (bank-route-9, then bank-route-10 with
+its tree, scan and repair changes and the last repair on the routed database)
+and judged by whole sign-off runs: bank-signoff-5 on bank-route-9 says SIGNOFF
+OPEN (24 passed; open: grid, ir, slack, electrical), and bank-signoff-6 on
+bank-route-10 says SIGNOFF FAIL (22 passed; failed: routing and lvs on the
+router's nine markers, and record; open: grid, ir, slack at -2.0 ps,
+electrical on three nets). The top has not been rebuilt on the new bank:
 its figures marked first pass come from top-route-8 and top-signoff-3 on the
 earlier bank, and the top's new floorplan, grid and clock tree have been
 tried only to global route or the tree step (top-fp-1, ir-grid-1,
@@ -38,29 +40,29 @@ top-clock-1c).
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS -28.3 ps over 34 of 17,308 endpoints, elem_set to the tag copies (open) | bank-signoff-4 |
-| hold, bank | met at every corner | passes at every corner, worst +9.2 ps | bank-signoff-4 |
-| routing, bank | no violation | detailed route ends with none after nine rounds; sign-off routing passes | bank-route-9, bank-signoff-4 |
-| DRC and LVS, bank | clean | both pass | bank-signoff-4 |
-| slew, bank | 200 ps | 58, 33 and 53 pins over at the slow, typical and fast corners, worst scan_out[5] at 315 ps (open) | bank-signoff-4 |
-| clock slew, bank | 60 ps | passes | bank-signoff-4 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS -2.0 ps on 2 of 17,308 endpoints, elem_set to the tag copies, after 706 Vt swaps on the routed database (-36.4 ps before them) (open) | bank-signoff-6, bank-route-10 |
+| hold, bank | met at every corner | passes at every corner, worst +2.4 ps at the fast corner | bank-signoff-6 |
+| routing, bank | no violation | bank-route-9: none after nine rounds, sign-off routing passes; bank-route-10: 9 markers after nine rounds, two of them shorts to VSS (open) | bank-signoff-4, bank-signoff-6 |
+| DRC and LVS, bank | clean | DRC passes; LVS passes on bank-route-9 and finds the router's short to VSS on bank-route-10 (open) | bank-signoff-4, bank-signoff-6 |
+| slew, bank | 200 ps | 73, 91 and 99 pins over at the slow, typical and fast corners, all on three nets of elem_set's fan-out, worst 237 ps; the scan outputs pass now (open) | bank-signoff-6 |
+| clock slew, bank | 60 ps | passes, worst 57.3 ps | bank-signoff-6 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
-| bank skew | at most 80 ps | 105.8 ps slow (open), 61.1 ps fast, routed parasitics, register files' clock pins included | metrics-r9 |
-| hold-buffer area | under 8% of cell area | bank 3.58% (2,915 buffers); top 5.93% (first pass) | metrics-r9, top-route-8 |
-| bank utilization | 52% | 51.5% (standard cells over the core less macros and halos); 55.8% (cells, taps and macros over the core) | metrics-r9 |
-| SLVT share | at most 25% of cells | bank 9.6%, top 4.1% (first pass) | metrics-r9, top-route-8 |
-| bank cells | 26,000 planned | 31,193 at synthesis, 32,240 placed, 37,355 routed (logic cells) | bank-route-9 |
-| bank power | none | 54.4 mW on the sign-off workload | bank-signoff-4 |
+| bank skew | at most 80 ps | 84.1 ps slow (open), 45.4 ps fast, routed parasitics, register files' clock pins included (105.8 and 61.1 on bank-route-9) | metrics-r10 |
+| hold-buffer area | under 8% of cell area | bank 4.38%; top 5.93% (first pass) | metrics-r10, top-route-8 |
+| bank utilization | 52% | 52.3% (standard cells over the core less macros and halos); 56.4% (cells, taps and macros over the core) | metrics-r10 |
+| SLVT share | at most 25% of cells | bank 15.8%, top 4.1% (first pass) | metrics-r10, top-route-8 |
+| bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells) | bank-route-10 |
+| bank power | none | 54.8 mW on the sign-off workload | bank-signoff-6 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
 | hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open) | top-signoff-3 |
-| routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); with the 90 um spine global route left none (trial) | top-route-8, top-fp-1 |
+| routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); with the 90 um spine global route left none (trial); with the new grid and tree, 43 gcells were left only with half the M6 straps removed (probes) | top-route-8, top-fp-1, top-grt-probe-1 |
 | DRC and LVS, top | clean | first pass: DRC 3,735 markers, LVS 2,223 shorts (open) | top-signoff-3 |
 | IR drop, top | 2%, and 3% with a bank's own | first pass: 5.43% VDD, 4.98% VSS (open); the specification's grids read 1.346% and 1.404%, and 1.720% and 1.866% summed with a bank (trial on patched databases) | top-signoff-3, ir-grid-1 |
 | skew across the hierarchy | at most 100 ps | first pass: 375.6 ps slow, 253.3 ps fast (open); the new tree keeps the top's registers within 27.1 ps slow of each other at the tree step (trial) | flat-timing-3, top-clock-1c |
 | boundary registers' skew | at most 25 ps | first pass: 280.9 ps slow, 204.2 ps fast (open); the new tree's top side 18 ps, the bank's boundary registers 34 ps (trial) | flat-timing-3, top-clock-1c |
 | flat timing across the hierarchy | met | first pass: slow setup -349.3 ps, hold -362.8 ps (open) | flat-timing-3 |
 | top's own cells | 17,000 planned | 37,507 at synthesis, 55,386 placed with scan (first pass) | top-route-8 |
-| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through bank-route-9's final netlist; top: 16 chains shift through the first pass's final netlists | scan-shift-8, scan-shift-7 |
+| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through bank-route-10's final netlist; top: 16 chains shift through the first pass's final netlists | scan-shift-9, scan-shift-7 |
 | throughput, hits spread across banks | at least 0.99 flit per cycle | 1.000 | testbench run test=workload |
 | throughput, scattered hits | none | 0.806 flit per cycle | testbench run test=scattered |
 | hit latency | at most 12 cycles | 11 | testbench run test=latency |
@@ -112,32 +114,52 @@ Closed in closure so far:
 - The production ECO is scripted (`flow/eco.mk`, `signoff/*_prod.toml`); its
   size on the first pass is in runs/eco-size-1.rst.
 
+- The bank's tree, scan and repair changes (bank-route-10): the register
+  files' clock pins are balanced to the registers' median (slow skew 105.8 to
+  84.1 ps), each chain's output buffer stands at its port (the scan outputs'
+  slew misses are gone), global route repairs with margins, and a last repair
+  on the routed database swaps cells to a faster Vt of the same footprint
+  (`make bank-eco`; setup -36.4 to +3 ps in its session, -2.0 ps at sign-off,
+  with no wire changed).
+
 Open:
-- The bank's setup: 34 endpoints miss by up to 28.3 ps, the tag copies that
-  take their set straight from `elem_set` (bank-signoff-4). The planned ECO
-  stage on the routed database has not run yet.
-- The bank's slew: the scan chains' output buffers stand at each chain's last
-  flop and drive the wire to the pin (scan_out[5] at 315 ps).
-- The bank's skew: 105.8 ps at the slow corner, because the register files'
-  clock pins hang on the register tree about 100 ps early (metrics-r9).
+- The bank's routing and LVS: bank-route-10's detailed route left nine
+  markers, among them two shorts of signal nets to VSS at the M3 via stacks,
+  which LVS reads as a short. The flow now starts the router anew where
+  markers are left (`make bank-route-fix`); that stage has not run to its end.
+- The bank's setup: -2.0 ps on two endpoints from `elem_set` to the tag
+  copies (bank-signoff-6); the Vt swaps reached +3 ps in their own session.
+  Hold's worst is +2.4 ps at the fast corner, inside the 4 to 6 ps that flat
+  timing loses in a block.
+- The bank's slew: 73 to 99 pins, all loads of three nets of `elem_set`'s
+  fan-out with SLVT drivers; a buffer needs new wires, which the last repair
+  does not make.
+- The bank's skew: 84.1 ps at the slow corner; the register-file balancing
+  rounds its buffer count up and put `g_data[1]` 26 ps after the latest
+  register (metrics-r10).
 - The bank's grid and IR: OpenROAD's power-grid analysis, which sign-off's
   grid and ir checks use, marks every rail unconnected on the edge-column
   floorplan once the register files' grid is defined, while the core grid
-  alone passes (runs/bank-route-9.rst). These rows stand in
-  `signoff/pending` as tool faults; the project's own trace of the via stacks
-  (`flow/ci_place_checks.tcl`, in CI) stands in for the connectivity check,
-  and the bank's IR drop on this floorplan is not measured.
-- The top: not rebuilt on the new bank. Its floorplan (90 um spine), grid,
-  clock tree, repair after global route and 140 ps slew repair are in the
-  flow and tried only in parts; its figures above are the first pass's, and
-  the first pass's databases no longer match the bank.
+  alone passes (runs/bank-route-9.rst; tried again on bank-route-10 with the
+  same result). These rows stand in `signoff/pending` as tool faults; the
+  project's own trace of the via stacks (`flow/ci_place_checks.tcl`, in CI)
+  stands in for the connectivity check, and the bank's IR drop on this
+  floorplan is not measured.
+- The top: not rebuilt on the new bank. Its global route with the new grid
+  and tree did not end (runs/top-grt-probe-1.rst): with the tree's
+  non-default rule the router dropped the rule one net at a time, and without
+  it overflow stayed at the dispatch window after 30 rounds; the M6 straps at
+  5.4 um take the tracks that the window needs. A 100 um spine was tried but
+  placement's 140 ps slew repair then grew the top to 79,167 cells, and that
+  trial was stopped at global route. Its figures above are the first pass's.
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
 - Top mutant 102 is neither killed nor proved (runs/mutants-3.rst).
-- The production ECO fits the bank's 3% budget on the first pass (about 583
-  cells against 1,281) but not the top's (9,494 against 1,933; runs/eco-size-1.rst);
-  the top's flow now repairs to 140 ps so that the ECO can fit. The ECO's own
-  detailed route has not run to its end (runs/eco-trial-1.rst).
+- The production ECO: its size on bank-route-10 is about 123 changes against
+  1,149 (runs/eco-size-2.rst). Its repair now routes the whole block again
+  from its guides, since the detailed router routes every net of a routed
+  database over its wires again; it has not been run on a closed base, and
+  no prod sign-off, hand-off or release run has been made.
 
 ## Required tools
 
