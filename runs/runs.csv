@@ -92,3 +92,4 @@ metrics-r10,2026-12-22,amo_bank,metrics,,,,,,,,52.3,9c3077a,make metrics-bank-ar
 scan-shift-9,2026-12-22,amo_bank,scan shift,,,,,,,,,9c3077a,make scan-shift-bank on bank-route-10's 6_final.v: 8 chains of 1035 and 1036 flops shift 1100 cycles with no mismatch; 1 min 29 s
 eco-size-2,2026-12-22,amo_bank,ECO size,-0.002,,0.002,,,5982.2,38299,,9c3077a,flow/eco/report.py without --prod on bank-route-10 with bank-signoff-6's parasitics: 4 hold endpoints at 10 ps and 119 data nets over 140 ps; about 123 changes against 1149 (3%)
 ci-rehearsal-6,2026-12-22,both,CI rehearsal,,,,,,,,,98554f2,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 1471 s
+ci-rehearsal-7,2026-12-22,both,CI rehearsal,,,,,,,,,c4abfc4,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 1505 s
