@@ -60,9 +60,10 @@ bank-grt: bank-cts
 	$(call stage,grt,$(BANK_STAMPS)/cts $(BANK_COMMON) flow/amo_bank/global_route.tcl,\
 	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/amo_bank/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 
-# The detailed router's rounds are capped: on the floorplan of bank-route-6 it stopped gaining after
-# its seventh, at about 10 minutes a round. The router's end iteration counts from 0, so 8 gives nine.
-BANK_DRT_ITERATIONS ?= 8
+# The detailed router's rounds are capped. On bank-route-10 its fifth to ninth rounds took about 3 minutes
+# each and ended at 17, 10, 9 and 9 markers, so later rounds, whose rip-up grows, cost little; the
+# router stops by itself at none. Its end iteration counts from 0, so 20 gives at most twenty-one.
+BANK_DRT_ITERATIONS ?= 20
 bank-route: bank-grt
 	$(call stage,route,$(BANK_STAMPS)/grt $(BANK_COMMON),\
 	  $(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \

@@ -709,12 +709,14 @@ before the registers further down its net, so the register files were clocked
 about 100 ps before the latest registers (105.8 ps of skew at the slow corner
 on run bank-route-9). Delay is therefore put ahead of each register file's
 clock pins, in steps of a ``BUFx4``, until their latest arrival meets the
-median arrival of the registers that no clock gate drives, as for the gated
-branches (``flow/lib/clock_balance.tcl``). On run bank-route-10 this put nine
-buffers ahead of four register files, and the routed skew came to 84.1 ps at
-the slow corner: the rule rounds up, so ``g_data[1]`` came 26 ps after the
-latest register. Rounding to the nearest step is the next change; it has not
-been run.
+median arrival of all registers (``flow/lib/clock_balance.tcl``). A step
+there adds about 33 ps, not the 18 ps first assumed, and the first form of the
+rule added a whole count of steps at once and never took one away:
+``g_data[1]`` got four buffers and was clocked 62 ps after the median, and the
+routed skew came to 84.1 ps at the slow corner (run bank-route-10). Each pass
+now adds or takes away at most one buffer a register file, judged by the delay
+that its own chain measures, and the passes repeat until none changes
+anything.
 
 Each scan chain follows the clock gates' branches, so that a scan link joins
 registers that share a branch, and its output buffer stands at its port: the
@@ -724,12 +726,18 @@ on bank-route-9).
 
 Global route repairs slew 20% inside the limit and setup 30 ps past zero on
 its own parasitics, since bank-route-9 lost 20 ps of setup and up to 16% of
-slew from that estimate to the extracted parasitics. After the detailed route,
-a second route runs where the first left markers (bank-route-10 left nine;
-that stage has not yet run to its end), and the last repair reads
-parasitics extracted at both corners and swaps cells to a faster Vt of the
-same footprint, so that no wire changes (``make bank-eco``). Repairs that add
-or resize cells are left out of it, because the detailed router, given a
+slew from that estimate to the extracted parasitics. Slew is repaired once
+more after the setup repair, whose swaps to a faster Vt load the nets before
+them (most at the fast corner, whose input capacitances are larger); on
+bank-route-10 three nets of ``elem_set``'s fan-out ended over the limit for
+that reason. Hold is repaired 15 ps past zero, so that the 4 to 6 ps that flat
+timing loses inside a block stay as margin at sign-off (10 ps left 2.4 ps on
+bank-route-10), with its buffers capped at 2% of the cells. The detailed
+router runs at most 21 rounds, since its later rounds take about 3 minutes
+each, and a second route runs where it still leaves markers. The last repair
+reads parasitics extracted at both corners and swaps cells to a faster Vt of
+the same footprint, so that no wire changes (``make bank-eco``). Repairs that
+add or resize cells are left out of it, because the detailed router, given a
 routed database, routes the whole block again.
 
 Die and spine

@@ -9,9 +9,9 @@ read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # gated branches shallower than the deepest are brought to the free registers' median
-# a second and third pass catch branches that one step of delay left short
-# and the register files' clock pins to the same median
-foreach pass {1 2 3} {
+# later passes catch branches that one step of delay left short
+# and the register files' clock pins to the same median, one buffer a macro a pass
+foreach pass {1 2 3 4 5 6 7 8} {
   set added [clock_gate_balance BUFx4_ASAP7_75t_L 18 10]
   incr added [macro_clock_balance $::macro_clock_pins BUFx4_ASAP7_75t_L 18 10]
   if {$added == 0} {

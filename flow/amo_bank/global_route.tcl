@@ -35,7 +35,18 @@ estimate_parasitics -global_routing
 # repair stalled at -46 ps on one clock-gate enable for over a thousand rounds.
 set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -setup -max_iterations 300
-repair_timing_helper -hold -max_buffer_percent 5
+# Setup repair loads the nets that repair_design had mended: on bank-route-10 it swapped 2,494 cells to
+# a faster Vt, whose inputs are larger (most at the fast corner), and cloned 31, and three nets of
+# elem_set's fan-out to the tag copies reached 237 ps against 200 at the fast corner. Slew, capacitance
+# and fan-out are repaired again after it.
+repair_design_helper
+# Hold is repaired 15 ps past zero here: bank-route-10 was repaired to 10 ps and came to +2.4 ps at the
+# fast corner at sign-off, less than the 4 to 6 ps that flat timing loses inside a block. The buffers
+# are capped at 2% of the cells, since at 20 ps the repair stalled at 13.2 ps on one scan input
+# (u_pipe.retire_slot[3]/SI) and went on adding buffers that gained nothing (a try that was stopped
+# and not recorded).
+set ::env(HOLD_SLACK_MARGIN) 15
+repair_timing_helper -hold -max_buffer_percent 2
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_post_repair

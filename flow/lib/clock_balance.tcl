@@ -120,10 +120,15 @@ proc clock_gate_balance {buffer_cell step tolerance} {
 # driver, ahead of the registers further down the leaves: the register files came 100 ps before the
 # latest registers (bank-route-9, 105.8 ps of skew at the slow corner). Delay is added ahead of each
 # macro's clock pins, which share one net, until their latest arrival meets the free registers' median.
+# Its first form added a whole count of buffers at 18 ps a step in one pass, and never took one away; a
+# BUFx4 there adds about 33 ps, so g_data[1] got four and came 68 ps after the median (bank-route-10, on
+# the tree stage's own estimate, 62 ps on the extracted parasitics). Each pass now adds or takes away at
+# most one buffer a macro, judged by the delay that its chain's buffers measure, and the caller repeats
+# the pass until nothing changes.
 proc macro_clock_balance {pin_names buffer_cell step tolerance} {
   set target [clock_free_median {}]
   set added 0
-  set moved 0
+  set removed {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -140,20 +145,56 @@ proc macro_clock_balance {pin_names buffer_cell step tolerance} {
       set arrival [get_property $pin arrival_max_rise]
       if {$latest eq "" || $arrival > $latest} {
         set latest $arrival
+        set latest_name $name
       }
     }
-    if {$latest eq "" || $target - $latest <= $tolerance} {
+    if {$latest eq ""} {
       continue
     }
-    set count [expr {int(($target - $latest - $tolerance) / $step) + 1}]
-    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
-    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    for {set i 0} {$i < $count} {incr i} {
+    # the delay of one step, as the macro's own chain of delay buffers measures it
+    set chain [macro_delay_chain $inst $latest_name]
+    set stage $step
+    if {[llength $chain]} {
+      set first [sta::find_pin "[[lindex $chain end] getName]/A"]
+      set stage [expr {($latest - [get_property $first arrival_max_rise]) / [llength $chain]}]
+    }
+    set early [expr {$target - $latest}]
+    if {$early > max($tolerance, $stage / 2)} {
+      lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
+      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
         -buffer_name "macro_delay_[incr added]" -net_name "macro_delay_net_$added"
+    } elseif {-$early > max($tolerance, $stage / 2) && [llength $chain]} {
+      lappend removed [lindex $chain 0]
+    } else {
+      continue
     }
-    incr moved
+    utl::info FLW 925 [format "%s: %.1f ps from the median, %d delay buffers of %.1f ps, one %s" \
+      [$inst getName] [expr {-$early}] [llength $chain] $stage [expr {$early > 0 ? "added" : "taken away"}]]
   }
-  utl::info FLW 924 "added $added buffers ahead of $moved macros' clock pins"
-  return $added
+  if {[llength $removed]} {
+    remove_buffers [get_cells [lmap inst $removed {$inst getName}]]
+  }
+  utl::info FLW 924 "added $added buffers ahead of macros' clock pins and took [llength $removed] away"
+  return [expr {$added + [llength $removed]}]
+}
+
+# the delay buffers ahead of a macro's clock pin, from the pin back to the tree's leaf
+proc macro_delay_chain {inst pin_name} {
+  set chain {}
+  set net [[$inst findITerm $pin_name] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match macro_delay_* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
 }
