@@ -93,3 +93,6 @@ scan-shift-9,2026-12-22,amo_bank,scan shift,,,,,,,,,9c3077a,make scan-shift-bank
 eco-size-2,2026-12-22,amo_bank,ECO size,-0.002,,0.002,,,5982.2,38299,,9c3077a,flow/eco/report.py without --prod on bank-route-10 with bank-signoff-6's parasitics: 4 hold endpoints at 10 ps and 119 data nets over 140 ps; about 123 changes against 1149 (3%)
 ci-rehearsal-6,2026-12-22,both,CI rehearsal,,,,,,,,,98554f2,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 1471 s
 ci-rehearsal-7,2026-12-22,both,CI rehearsal,,,,,,,,,c4abfc4,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 1505 s
+bank-route-11,2026-12-22,amo_bank,GDS and views,0.0022,,0.0088,0,0,6001.1,,52.4,dc64393,clean build: global route no overflow; detailed route 0 violations after 8 rounds (2 h 0 min at 8 threads); 4 buffers ahead of the data register files' clock pins
+metrics-r11,2026-12-22,amo_bank,own metrics,,,,,,,,52.4,dc64393,bank skew 70.3 ps slow and 56.2 ps fast (at most 80); SLVT 10.6%; hold buffers 4.90% of cell area
+bank-signoff-7,2026-12-22,amo_bank,sign-off (whole),0.0022,,0.0088,,0,6001.1,,,dc64393,SIGNOFF FAIL on bank-route-11: 21 passed; failed routing lvs slack (pending rows with nothing left to cover) and clocks (63.8 ps typical on one pin); open grid ir (tool rows) electrical (34/21/30 pins); 22 min at -j 10

@@ -27,10 +27,12 @@ timing figure that includes them is an estimate. Nothing is signed off. The
 bank was rebuilt on its new floorplan (bank-route-9, then bank-route-10 with
 its tree, scan and repair changes and the last repair on the routed database)
 and judged by whole sign-off runs: bank-signoff-5 on bank-route-9 says SIGNOFF
-OPEN (24 passed; open: grid, ir, slack, electrical), and bank-signoff-6 on
-bank-route-10 says SIGNOFF FAIL (22 passed; failed: routing and lvs on the
-router's nine markers, and record; open: grid, ir, slack at -2.0 ps,
-electrical on three nets). The top has not been rebuilt on the new bank:
+OPEN (24 passed; open: grid, ir, slack, electrical), and bank-signoff-7 on
+bank-route-11 (a clean rebuild with the register files' clock balanced by
+measured delay) says SIGNOFF FAIL (21 passed; routing, lvs and slack pass and
+failed only on their stale pending rows, now removed; clocks fails on one pin
+at 63.8 ps at the typical corner; open: grid and ir as tool rows, electrical
+on 34 pins). The top has not been rebuilt on the new bank:
 its figures marked first pass come from top-route-8 and top-signoff-3 on the
 earlier bank, and the top's new floorplan, grid and clock tree have been
 tried only to global route or the tree step (top-fp-1, ir-grid-1,
@@ -40,17 +42,17 @@ top-clock-1c).
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS -2.0 ps on 2 of 17,308 endpoints, elem_set to the tag copies, after 706 Vt swaps on the routed database (-36.4 ps before them) (open) | bank-signoff-6, bank-route-10 |
-| hold, bank | met at every corner | passes at every corner, worst +2.4 ps at the fast corner | bank-signoff-6 |
-| routing, bank | no violation | bank-route-9: none after nine rounds, sign-off routing passes; bank-route-10: 9 markers after nine rounds, two of them shorts to VSS (open) | bank-signoff-4, bank-signoff-6 |
-| DRC and LVS, bank | clean | DRC passes; LVS passes on bank-route-9 and finds the router's short to VSS on bank-route-10 (open) | bank-signoff-4, bank-signoff-6 |
-| slew, bank | 200 ps | 73, 91 and 99 pins over at the slow, typical and fast corners, all on three nets of elem_set's fan-out, worst 237 ps; the scan outputs pass now (open) | bank-signoff-6 |
-| clock slew, bank | 60 ps | passes, worst 57.3 ps | bank-signoff-6 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +2.2 ps (passes) | bank-signoff-7, bank-route-11 |
+| hold, bank | met at every corner | passes at every corner, worst +8.8 ps | bank-signoff-7 |
+| routing, bank | no violation | none after eight rounds, sign-off routing passes | bank-route-11, bank-signoff-7 |
+| DRC and LVS, bank | clean | both pass | bank-signoff-7 |
+| slew, bank | 200 ps | 34, 21 and 30 pins over at the slow, typical and fast corners, worst 311 ps behind a hold buffer (open) | bank-signoff-7 |
+| clock slew, bank | 60 ps | 63.8 ps at the typical corner on one pin; slow and fast pass (open) | bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
-| bank skew | at most 80 ps | 84.1 ps slow (open), 45.4 ps fast, routed parasitics, register files' clock pins included (105.8 and 61.1 on bank-route-9) | metrics-r10 |
-| hold-buffer area | under 8% of cell area | bank 4.38%; top 5.93% (first pass) | metrics-r10, top-route-8 |
-| bank utilization | 52% | 52.3% (standard cells over the core less macros and halos); 56.4% (cells, taps and macros over the core) | metrics-r10 |
-| SLVT share | at most 25% of cells | bank 15.8%, top 4.1% (first pass) | metrics-r10, top-route-8 |
+| bank skew | at most 80 ps | 70.3 ps slow, 56.2 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r11 |
+| hold-buffer area | under 8% of cell area | bank 4.90%; top 5.93% (first pass) | metrics-r11, top-route-8 |
+| bank utilization | 52% | 52.4% (standard cells over the core less macros and halos) | metrics-r11 |
+| SLVT share | at most 25% of cells | bank 10.6%, top 4.1% (first pass) | metrics-r11, top-route-8 |
 | bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells) | bank-route-10 |
 | bank power | none | 54.8 mW on the sign-off workload | bank-signoff-6 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
