@@ -47,6 +47,10 @@ repair_design_helper
 # and not recorded).
 set ::env(HOLD_SLACK_MARGIN) 15
 repair_timing_helper -hold -max_buffer_percent 2
+# The hold buffers come after the last slew repair: on bank-route-11 the inputs of two of them
+# (hold11804/A, hold11806/A) read 311 and 294 ps at sign-off against 200, the worst of 34 pins over
+# at the slow corner. Slew, capacitance and fan-out are repaired once more, with the same margin.
+repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_post_repair
