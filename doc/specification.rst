@@ -704,7 +704,11 @@ Bank clock tree and last repair
 The tree builder builds the bank's tree of ``BUFx12`` buffers with its wires
 estimated on M5, where they are routed. It takes the register files' clock
 pins off the tree first, since it would otherwise give them a tree of their
-own, and hangs each on the nearest leaf afterwards. A leaf's driver comes
+own, and afterwards gives each register file a buffer of its own, a copy of
+the nearest leaf's driver on that driver's input net, placed at the clock
+pins. Hung on the leaf itself, the two clock pins of ``u_operand`` (25 fF
+each) made most of that leaf's 60 fF load, and its registers' clock slew came
+to 63.8 ps at the typical corner against 60 (run bank-route-11). A leaf's driver comes
 before the registers further down its net, so the register files were clocked
 about 100 ps before the latest registers (105.8 ps of skew at the slow corner
 on run bank-route-9). Delay is therefore put ahead of each register file's
@@ -730,9 +734,11 @@ slew from that estimate to the extracted parasitics. Slew is repaired once
 more after the setup repair, whose swaps to a faster Vt load the nets before
 them (most at the fast corner, whose input capacitances are larger); on
 bank-route-10 three nets of ``elem_set``'s fan-out ended over the limit for
-that reason. Hold is repaired 15 ps past zero, so that the 4 to 6 ps that flat
+that reason. Hold is repaired 12 ps past zero, so that the 4 to 6 ps that flat
 timing loses inside a block stay as margin at sign-off (10 ps left 2.4 ps on
-bank-route-10), with its buffers capped at 2% of the cells. The detailed
+bank-route-10, and 13.8 ps left 8.8 ps on bank-route-11), with its buffers
+capped at 2% of the cells. Beyond about 12 ps the repair stalls at 13.2 ps on
+a single endpoint and adds buffers that gain nothing (run bank-route-12). The detailed
 router runs at most 21 rounds, since its later rounds take about 3 minutes
 each, and a second route runs where it still leaves markers. The last repair
 reads parasitics extracted at both corners and swaps cells to a faster Vt of

@@ -2,6 +2,7 @@ source [file join $::env(BLOCK_DIR) setup.tcl]
 source [file join $::env(PROJECT_DIR) flow lib clock_balance.tcl]
 
 macro_clocks_reconnect
+detailed_placement
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -40,16 +40,14 @@ repair_timing_helper -setup -max_iterations 300
 # elem_set's fan-out to the tag copies reached 237 ps against 200 at the fast corner. Slew, capacitance
 # and fan-out are repaired again after it.
 repair_design_helper
-# Hold is repaired 15 ps past zero here: bank-route-10 was repaired to 10 ps and came to +2.4 ps at the
-# fast corner at sign-off, less than the 4 to 6 ps that flat timing loses inside a block. The buffers
-# are capped at 2% of the cells, since at 20 ps the repair stalled at 13.2 ps on one scan input
-# (u_pipe.retire_slot[3]/SI) and went on adding buffers that gained nothing (a try that was stopped
-# and not recorded).
-set ::env(HOLD_SLACK_MARGIN) 15
+# Hold is repaired 12 ps past zero here: bank-route-10 was repaired to 10 ps and came to +2.4 ps at the
+# fast corner at sign-off, and bank-route-11, repaired to 13.8 ps, came to +8.8 ps. At 15 ps the repair
+# stalls at 13.2 ps on one endpoint and adds buffers that gain nothing, about one a round: bank-route-12
+# reached 12.1 ps by its 430th round and ended after 1,030 rounds in 733 s, and with the macros' own
+# clock buffers the repair ran into its cap of 2% of the cells (RSZ-0060), which stops the stage.
+set ::env(HOLD_SLACK_MARGIN) 12
 repair_timing_helper -hold -max_buffer_percent 2
-# The hold buffers come after the last slew repair: on bank-route-11 the inputs of two of them
-# (hold11804/A, hold11806/A) read 311 and 294 ps at sign-off against 200, the worst of 34 pins over
-# at the slow corner. Slew, capacitance and fan-out are repaired once more, with the same margin.
+# the hold buffers come after the last slew repair
 repair_design_helper
 global_route -start_incremental
 detailed_placement

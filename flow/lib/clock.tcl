@@ -18,16 +18,24 @@ proc macro_clocks_disconnect {master_pattern pin_names} {
   utl::info FLW 911 "took [llength $::macro_clock_nets] macro clock pins off the tree"
 }
 
-# each macro clock pin joins the leaf net, below its own clock net, whose driver is nearest
+# Each macro's clock pins get a buffer of their own, a copy of the nearest leaf's driver on that driver's
+# input net, placed at the pins. Hung on the leaf itself, u_operand's two clock pins (25 fF each) took
+# that leaf's slew to 63.8 ps against 60 at the typical corner (bank-signoff-7).
 proc macro_clocks_reconnect {} {
   set block [ord::get_db_block]
+  set macros [dict create]
   foreach entry $::macro_clock_nets {
     lassign $entry inst_name pin net_name
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macros $inst_name $pin
+    dict set roots $inst_name $net_name
+  }
+  set count 0
+  dict for {inst_name pins} $macros {
+    set inst [$block findInst $inst_name]
+    lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
     set best ""
     set best_distance 0
-    foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+    foreach leaf [clock_leaf_nets [$block findNet [dict get $roots $inst_name]]] {
       set driver [clock_net_driver $leaf]
       if {$driver eq "NULL"} {
         continue
@@ -40,11 +48,31 @@ proc macro_clocks_reconnect {} {
       }
     }
     if {$best eq ""} {
-      set best [$block findNet $net_name]
+      set best [$block findNet [dict get $roots $inst_name]]
     }
-    $iterm connect $best
+
+    # a gate's output or the root itself has no buffer to copy, so the pins join that net
+    set driver [clock_net_driver $best]
+    set leaf_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      foreach pin $pins {
+        [$inst findITerm $pin] connect $best
+      }
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "macro_clock_[incr count]"]
+    set net [odb::dbNet_create $block "macro_clock_net_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
   }
-  utl::info FLW 912 "hung [llength $::macro_clock_nets] macro clock pins on the register tree"
+  global_connect
+  utl::info FLW 912 "hung [llength $::macro_clock_nets] macro clock pins on the register tree, $count buffers of their own"
 }
 
 proc clock_net_driver {net} {
