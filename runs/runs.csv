@@ -96,3 +96,5 @@ ci-rehearsal-7,2026-12-22,both,CI rehearsal,,,,,,,,,c4abfc4,.ci/run on a clean c
 bank-route-11,2026-12-22,amo_bank,GDS and views,0.0022,,0.0088,0,0,6001.1,,52.4,dc64393,clean build: global route no overflow; detailed route 0 violations after 8 rounds (2 h 0 min at 8 threads); 4 buffers ahead of the data register files' clock pins
 metrics-r11,2026-12-22,amo_bank,own metrics,,,,,,,,52.4,dc64393,bank skew 70.3 ps slow and 56.2 ps fast (at most 80); SLVT 10.6%; hold buffers 4.90% of cell area
 bank-signoff-7,2026-12-22,amo_bank,sign-off (whole),0.0022,,0.0088,,0,6001.1,,,dc64393,SIGNOFF FAIL on bank-route-11: 21 passed; failed routing lvs slack (pending rows with nothing left to cover) and clocks (63.8 ps typical on one pin); open grid ir (tool rows) electrical (34/21/30 pins); 22 min at -j 10
+ci-rehearsal-8,2026-12-22,both,CI rehearsal,,,,,,,,,3121445,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 3253 s (at nice 19 beside two detailed routes)
+bank-route-12,2026-12-22,amo_bank,detailed route (stopped),-0.030,-0.17,0.014,0,,6001.1,38669,56.6,3121445,clean build; figures at global route; hold repair stalled at 13.2 ps for 600 rounds; stopped in detailed route round 3 (4327 after round 2) to free the cores for bank-route-13
