@@ -67,5 +67,17 @@ Global route
 Detailed route, at 8 threads beside bank-route-12's route and a top trial
 for its first two rounds::
 
-    round     0      1      2     3
-    left  21,383  4,641  4,019   432
+    round     0      1      2     3    4
+    left  21,383  4,641  4,019   432   63
+
+The route was stopped in its sixth round, after 3 h 25 min, when the work had
+to stop; the rounds took longer than bank-route-11's because two detailed
+routes and a top trial shared the 15 cores for the first two.
+
+Not done
+--------
+
+* No routed database, so no sign-off run: the clock slew at the typical
+  corner, the slew misses and the hold margin at sign-off are not known for
+  this flow.
+* The production ECO was not run, and no layout picture was made.

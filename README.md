@@ -32,7 +32,11 @@ bank-route-11 (a clean rebuild with the register files' clock balanced by
 measured delay) says SIGNOFF FAIL (21 passed; routing, lvs and slack pass and
 failed only on their stale pending rows, now removed; clocks fails on one pin
 at 63.8 ps at the typical corner; open: grid and ir as tool rows, electrical
-on 34 pins). The top has not been rebuilt on the new bank:
+on 34 pins). Runs bank-route-12 and bank-route-13 traced the clock-slew pin
+to a register file's clock pins on a register leaf, gave each register file a
+clock buffer of its own and lowered the hold margin at global route to where
+the repair stops stalling (commit 1e46ee6); neither was routed to the end, so
+the bank's sign-off figures below are still bank-route-11's. The top has not been rebuilt on the new bank:
 its figures marked first pass come from top-route-8 and top-signoff-3 on the
 earlier bank, and the top's new floorplan, grid and clock tree have been
 tried only to global route or the tree step (top-fp-1, ir-grid-1,
@@ -47,7 +51,7 @@ top-clock-1c).
 | routing, bank | no violation | none after eight rounds, sign-off routing passes | bank-route-11, bank-signoff-7 |
 | DRC and LVS, bank | clean | both pass | bank-signoff-7 |
 | slew, bank | 200 ps | 34, 21 and 30 pins over at the slow, typical and fast corners, worst 311 ps behind a hold buffer (open) | bank-signoff-7 |
-| clock slew, bank | 60 ps | 63.8 ps at the typical corner on one pin; slow and fast pass (open) | bank-signoff-7 |
+| clock slew, bank | 60 ps | 63.8 ps at the typical corner on one pin; slow and fast pass (open; the leaf's load falls from 60.4 to 8.3 fF with the register files' own clock buffers, at global route) | bank-signoff-7, bank-route-13 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
 | bank skew | at most 80 ps | 70.3 ps slow, 56.2 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r11 |
 | hold-buffer area | under 8% of cell area | bank 4.90%; top 5.93% (first pass) | metrics-r11, top-route-8 |
