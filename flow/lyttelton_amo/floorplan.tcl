@@ -63,6 +63,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# dispatch window
+# Left free, the placer packs u_dispatch's window and selection logic, half the top's cell area, into
+# one block at the full density, and the horizontal layers overflow around it (top-grt-probe-1). A
+# partial blockage leaves global placement 65% of the spine's sites from 40 um off the west edge to
+# 110 um east of the second bank column's middle, so that at the flow's density of 0.55 the block
+# spreads to about 36%. The block settles anywhere from x = 70 to 260 um, and against the edge of a
+# narrower blockage its cells pile up at the full density. A fence of the window's own made global
+# placement diverge (GPL-0307) while the window was still spreading.
+# Global placement counts the blockage's withheld sites against the completion region as well, wherever
+# they lie: at 60% from 20 um off the edge they outgrew that region's area, and it diverged (GPL-0305).
+set column [[lindex $banks 1] getBBox]
+set blockage_x0 [expr {[$core xMin] + round(40 * $dbu)}]
+set blockage_x1 [expr {([$column xMin] + [$column xMax]) / 2 + round(110 * $dbu)}]
+set blockage [odb::dbBlockage_create $block $blockage_x0 [expr {int(($spine_y0 + $keepout) * $dbu)}] \
+  $blockage_x1 [expr {int(($spine_y1 - $keepout) * $dbu)}]]
+$blockage setMaxDensity 65
+set dispatch [top_dispatch_cells]
+set dispatch_area 0.0
+foreach inst $dispatch {
+  set master [$inst getMaster]
+  set dispatch_area [expr {$dispatch_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+utl::info FLW 934 [format "dispatch blockage x %.2f to %.2f um; window and selection %d cells, %.1f um2" \
+  [expr {double($blockage_x0) / $dbu}] [expr {double($blockage_x1) / $dbu}] \
+  [llength $dispatch] $dispatch_area]
+
 # pins
 set spine_range [format "%.2f-%.2f" [expr {$spine_y0 + 2}] [expr {$spine_y1 - 2}]]
 set middle [expr {$die_x1 / 2}]

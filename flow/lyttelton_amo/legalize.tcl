@@ -5,3 +5,10 @@ source $::env(TOP_DIR)/setup.tcl
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# the detailed placer takes every blockage as hard, and the one over the dispatch window is partial
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}

@@ -25,3 +25,48 @@ proc top_bank_instances {} {
 proc top_snap {value grid} {
   return [expr {$grid * round($value / $grid)}]
 }
+
+# u_dispatch's window registers, dispatch registers and the selection logic between them. Synthesis
+# names only the registers and clock gates, so the logic is found as the fan-in of every register but
+# the window's, up to the next register; the window registers' fan-in belongs to the ingress, and the
+# scan pins' to the chains.
+proc top_dispatch_cells {} {
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^\\?u_dispatch\.} [$inst getName]]} {
+      continue
+    }
+    lappend cells $inst
+    if {![regexp {^\\?u_dispatch\.(entry_|g_entry)} [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![$iterm isClocked] && [[$iterm getMTerm] getName] ni {SE SI}} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal] || [$master isSequential] || [$master isBlock] || [dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      lappend cells $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
