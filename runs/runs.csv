@@ -98,5 +98,5 @@ metrics-r11,2026-12-22,amo_bank,own metrics,,,,,,,,52.4,dc64393,bank skew 70.3 p
 bank-signoff-7,2026-12-22,amo_bank,sign-off (whole),0.0022,,0.0088,,0,6001.1,,,dc64393,SIGNOFF FAIL on bank-route-11: 21 passed; failed routing lvs slack (pending rows with nothing left to cover) and clocks (63.8 ps typical on one pin); open grid ir (tool rows) electrical (34/21/30 pins); 22 min at -j 10
 ci-rehearsal-8,2026-12-22,both,CI rehearsal,,,,,,,,,3121445,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 3253 s (at nice 19 beside two detailed routes)
 bank-route-12,2026-12-22,amo_bank,detailed route (stopped),-0.030,-0.17,0.014,0,,6001.1,38669,56.6,3121445,clean build; figures at global route; hold repair stalled at 13.2 ps for 600 rounds; stopped in detailed route round 3 (4327 after round 2) to free the cores for bank-route-13
-top-place-10,2026-12-22,lyttelton_amo,tree (trial),-1.460,-326.55,-2.238,,,10273.9,74518,70.3,ba077ec,dispatch window spread by a 65% partial blockage in global placement (not landed); u_dispatch 20676 cells at about 26% of the site area; placed bank views throughout; global route not reached
+top-place-11,2026-12-22,lyttelton_amo,global route (trial),-1.452,-313.60,-2.291,0,,10273.9,74518,70.3,1383ad2,dispatch window spread by a 65% partial blockage in global placement; u_dispatch 20676 cells at about 26% of the site area; global route 14 min 38 s with no overflow (top-route-8: 274 gcells); the hold repair after it stopped at its 5% buffer cap (RSZ-0060); placed bank views throughout; area and cells from the tree step
 bank-route-13,2026-12-22,amo_bank,detailed route (stopped),-0.018,-0.03,0.012,0,,5954.0,37925,56.2,1e46ee6,figures at global route; register files' own clock buffers (5) and hold repaired to 12 ps (222 buffers); detailed route 63 violations after round 4 when stopped
