@@ -22,7 +22,9 @@ if {$stage eq "place"} {
 # the views carry no driver, since write_timing_model would add its delay to every arc
 set ::env(VIEWS_WITHOUT_DRIVER) 1
 set ::env(FLOW_SCAN_FREE) 0
-set ::clock_tree_built 1
+# The placed bank has no tree, so its views take the clock as ideal. Propagated, its clock net of 1,202
+# loads read 2.3 ns of latency, and the port budgets that follow the tree put 2.55 ns of hold on fill_data.
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(BLOCK_DIR)/func.sdc
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
