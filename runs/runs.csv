@@ -100,3 +100,5 @@ ci-rehearsal-8,2026-12-22,both,CI rehearsal,,,,,,,,,3121445,.ci/run on a clean c
 bank-route-12,2026-12-22,amo_bank,detailed route (stopped),-0.030,-0.17,0.014,0,,6001.1,38669,56.6,3121445,clean build; figures at global route; hold repair stalled at 13.2 ps for 600 rounds; stopped in detailed route round 3 (4327 after round 2) to free the cores for bank-route-13
 top-place-11,2026-12-22,lyttelton_amo,global route (trial),-1.452,-313.60,-2.291,0,,10273.9,74518,70.3,1383ad2,dispatch window spread by a 65% partial blockage in global placement; u_dispatch 20676 cells at about 26% of the site area; global route 14 min 38 s with no overflow (top-route-8: 274 gcells); the hold repair after it stopped at its 5% buffer cap (RSZ-0060); placed bank views throughout; area and cells from the tree step
 bank-route-13,2026-12-22,amo_bank,detailed route (stopped),-0.018,-0.03,0.012,0,,5954.0,37925,56.2,1e46ee6,figures at global route; register files' own clock buffers (5) and hold repaired to 12 ps (222 buffers); detailed route 63 violations after round 4 when stopped
+ci-rehearsal-9,2026-12-23,both,CI rehearsal,,,,,,,,,9ada827,.ci/run on a clean clone with an empty HOME: 7 passed 0 failed in 2600 s (at nice 19 beside the bank's detailed route and a top trial)
+top-place-12,2026-12-23,lyttelton_amo,global route (trial),-0.0087,,-0.1742,0,,10128.5,72681,70.2,9ada827,top-place-11 again with the placed bank's views written with an ideal clock; tree and global route on views of bank-route-14's global-route database written by hand; tree setup -2 ps hold -181 ps; global route 14 min 41 s with no overflow; setup repair to -8.7 ps; hold repair stopped at its 5% cap (RSZ-0060; 3944 buffers) at -174.2 ps on scan links from core_clk into the divided reg_clk branch (225 ps later); area and cells from the tree step
