@@ -12,9 +12,9 @@ The design is built in the ASAP7 PDK at 1.0 GHz as one top level
 with 40 register-file macros in all. The specification, the interface, the
 design review and the model checking are in `doc/` (reStructuredText).
 
-![amo_bank routed](runs/bank-route-10.png)
+![amo_bank routed](runs/bank-route-14.png)
 
-The bank as routed in run bank-route-10, its M4 wires shown: the five register files stand in two columns against the west
+The bank as routed in run bank-route-14, its M4 wires shown: the five register files stand in two columns against the west
 and east edges, pin edges inward, and every signal pin is on the south edge.
 The top places the eight banks in two rows about a 90 um spine that holds its
 own logic; the other pictures are in `runs/`.
@@ -24,40 +24,34 @@ own logic; the other pictures are in `runs/`.
 Figures are from the runs named, at the commit given in `runs/runs.csv` and
 `runs/signoff.csv`; the register files have typical-only Liberty, so every
 timing figure that includes them is an estimate. Nothing is signed off. The
-bank was rebuilt on its new floorplan (bank-route-9, then bank-route-10 with
-its tree, scan and repair changes and the last repair on the routed database)
-and judged by whole sign-off runs: bank-signoff-5 on bank-route-9 says SIGNOFF
-OPEN (24 passed; open: grid, ir, slack, electrical), and bank-signoff-7 on
-bank-route-11 (a clean rebuild with the register files' clock balanced by
-measured delay) says SIGNOFF FAIL (21 passed; routing, lvs and slack pass and
-failed only on their stale pending rows, now removed; clocks fails on one pin
-at 63.8 ps at the typical corner; open: grid and ir as tool rows, electrical
-on 34 pins). Runs bank-route-12 and bank-route-13 traced the clock-slew pin
-to a register file's clock pins on a register leaf, gave each register file a
-clock buffer of its own and lowered the hold margin at global route to where
-the repair stops stalling (commit 1e46ee6); neither was routed to the end, so
-the bank's sign-off figures below are still bank-route-11's. The top has not been rebuilt on the new bank:
-its figures marked first pass come from top-route-8 and top-signoff-3 on the
-earlier bank, and the top's new floorplan, grid and clock tree have been
-tried only to global route or the tree step (top-fp-1, ir-grid-1,
-top-clock-1c).
+bank's latest routed build is bank-route-14 (a clean build of commit 64eafa0,
+whose tree gives each register file a clock buffer of its own), judged by
+bank-signoff-8, which fails slack (setup) and leaves electrical open, with grid and ir open as 'tool:' rows; routing, LVS and hold pass, and its drc, clocks, power, bench and gatesim checks had not finished when this was written. The earlier bank-route-11 (bank-signoff-7)
+met setup by 2.2 ps but failed clock slew on one pin; bank-route-14 misses
+setup by 6.8 ps on 9 endpoints of the tag copies' set path instead. The top has
+not been rebuilt on the new bank: its figures marked first pass come from
+top-route-8 and top-signoff-3 on the earlier bank. Its spread floorplan has
+been tried to global route only (top-place-11 and top-place-12: no overflow,
+setup -8.7 ps on estimated bank views, hold repair stopped at its cap on scan
+links into the divided register clock), as have its grid and clock tree
+(top-fp-1, ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +2.2 ps (passes) | bank-signoff-7, bank-route-11 |
-| hold, bank | met at every corner | passes at every corner, worst +8.8 ps | bank-signoff-7 |
-| routing, bank | no violation | none after eight rounds, sign-off routing passes | bank-route-11, bank-signoff-7 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS -6.8 ps on 9 of 17,308 endpoints, elem_set to the tag copies (open); bank-route-11 met it by 2.2 ps | bank-signoff-8, bank-route-14 |
+| hold, bank | met at every corner | passes at every corner, worst +6.2 ps at the fast corner | bank-signoff-8 |
+| routing, bank | no violation | none after nine rounds, sign-off routing passes | bank-route-14, bank-signoff-8 |
 | DRC and LVS, bank | clean | both pass | bank-signoff-7 |
-| slew, bank | 200 ps | 34, 21 and 30 pins over at the slow, typical and fast corners, worst 311 ps behind a hold buffer (open) | bank-signoff-7 |
+| slew, bank | 200 ps | 29, 47 and 66 pins over at the slow, typical and fast corners, worst 228, 232 and 246 ps, all loads of one 50-pin net (open) | bank-signoff-8 |
 | clock slew, bank | 60 ps | 63.8 ps at the typical corner on one pin; slow and fast pass (open; the leaf's load falls from 60.4 to 8.3 fF with the register files' own clock buffers, at global route) | bank-signoff-7, bank-route-13 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
-| bank skew | at most 80 ps | 70.3 ps slow, 56.2 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r11 |
-| hold-buffer area | under 8% of cell area | bank 4.90%; top 5.93% (first pass) | metrics-r11, top-route-8 |
-| bank utilization | 52% | 52.4% (standard cells over the core less macros and halos) | metrics-r11 |
-| SLVT share | at most 25% of cells | bank 10.6%, top 4.1% (first pass) | metrics-r11, top-route-8 |
-| bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells) | bank-route-10 |
+| bank skew | at most 80 ps | 61.8 ps slow, 47.8 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r14 |
+| hold-buffer area | under 8% of cell area | bank 3.98%; top 5.93% (first pass) | metrics-r14, top-route-8 |
+| bank utilization | 52% | 52.0% (standard cells over the core less macros and halos) | metrics-r14 |
+| SLVT share | at most 25% of cells | bank 13.4%, top 4.1% (first pass) | metrics-r14, top-route-8 |
+| bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells); 37,925 routed in bank-route-14 | bank-route-10, bank-route-14 |
 | bank power | none | 54.8 mW on the sign-off workload | bank-signoff-6 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
 | hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open) | top-signoff-3 |
