@@ -708,7 +708,9 @@ own, and afterwards gives each register file a buffer of its own, a copy of
 the nearest leaf's driver on that driver's input net, placed at the clock
 pins. Hung on the leaf itself, the two clock pins of ``u_operand`` (25 fF
 each) made most of that leaf's 60 fF load, and its registers' clock slew came
-to 63.8 ps at the typical corner against 60 (run bank-route-11). A leaf's driver comes
+to 63.8 ps at the typical corner against 60 (run bank-route-11). With the
+register files on buffers of their own, the clock slew meets the limit at every
+corner (run bank-route-14). A leaf's driver comes
 before the registers further down its net, so the register files were clocked
 about 100 ps before the latest registers (105.8 ps of skew at the slow corner
 on run bank-route-9). Delay is therefore put ahead of each register file's

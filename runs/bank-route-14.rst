@@ -103,5 +103,14 @@ The setup miss is on the tag copies' set path, which the last repair had
 closed to +11 ps on the flow's own extraction. The two extractions differ by
 about 18 ps on it, more than the repair's 10 ps margin.
 
-Its drc, clocks, power, ir, bench, coverage, mutants and gatesim checks had
-not finished when this record was written, so they are not judged here.
+The clocks check passed every item, the clock slew at the typical corner
+included, and failed only on the pending row for bank-route-11's clock-slew
+pin, which has nothing left to cover and is removed::
+
+    FAIL  clocks       10 of 11 items passed, 2414 s
+            fail pending/*: nothing fails under the pending row amo_bank:clocks: remove the row
+    PASS  constrained, sdc, bench
+
+So the register files' own clock buffers close the clock-slew miss. The run's
+drc, power, ir, coverage, mutants and gatesim checks had not finished when this
+record was written, so they are not judged here.

@@ -26,7 +26,7 @@ Figures are from the runs named, at the commit given in `runs/runs.csv` and
 timing figure that includes them is an estimate. Nothing is signed off. The
 bank's latest routed build is bank-route-14 (a clean build of commit 64eafa0,
 whose tree gives each register file a clock buffer of its own), judged by
-bank-signoff-8, which fails slack (setup) and leaves electrical open, with grid and ir open as 'tool:' rows; routing, LVS and hold pass, and its drc, clocks, power, bench and gatesim checks had not finished when this was written. The earlier bank-route-11 (bank-signoff-7)
+bank-signoff-8, which fails slack (setup) and leaves electrical open, with grid and ir open as 'tool:' rows; routing, LVS, hold, clock slew and the bench pass, and its drc, power, coverage and gatesim checks had not finished when this was written. The earlier bank-route-11 (bank-signoff-7)
 met setup by 2.2 ps but failed clock slew on one pin; bank-route-14 misses
 setup by 6.8 ps on 9 endpoints of the tag copies' set path instead. The top has
 not been rebuilt on the new bank: its figures marked first pass come from
@@ -45,7 +45,7 @@ links into the divided register clock), as have its grid and clock tree
 | routing, bank | no violation | none after nine rounds, sign-off routing passes | bank-route-14, bank-signoff-8 |
 | DRC and LVS, bank | clean | both pass | bank-signoff-7 |
 | slew, bank | 200 ps | 29, 47 and 66 pins over at the slow, typical and fast corners, worst 228, 232 and 246 ps, all loads of one 50-pin net (open) | bank-signoff-8 |
-| clock slew, bank | 60 ps | 63.8 ps at the typical corner on one pin; slow and fast pass (open; the leaf's load falls from 60.4 to 8.3 fF with the register files' own clock buffers, at global route) | bank-signoff-7, bank-route-13 |
+| clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
 | bank skew | at most 80 ps | 61.8 ps slow, 47.8 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r14 |
 | hold-buffer area | under 8% of cell area | bank 3.98%; top 5.93% (first pass) | metrics-r14, top-route-8 |
