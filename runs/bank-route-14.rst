@@ -109,8 +109,9 @@ pin, which has nothing left to cover and is removed::
 
     FAIL  clocks       10 of 11 items passed, 2414 s
             fail pending/*: nothing fails under the pending row amo_bank:clocks: remove the row
-    PASS  constrained, sdc, bench
+    PASS  constrained, sdc, bench, drc, mutants, coverage, power, gatesim, goals
+    OPEN  ir           error drop/VDD: VDD is not in one piece; see the check grid (the 'tool:' row)
+    SIGNOFF FAIL amo_bank (not signed off): 23 passed; failed: slack, clocks; open: grid, ir, electrical
 
-So the register files' own clock buffers close the clock-slew miss. The run's
-drc, power, ir, coverage, mutants and gatesim checks had not finished when this
-record was written, so they are not judged here.
+So the register files' own clock buffers close the clock-slew miss. The run took 51 minutes at 10 jobs. Its
+power check reads 54.7 mW on the sign-off workload.

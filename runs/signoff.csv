@@ -4,18 +4,18 @@ amo_bank,bench_flits_per_cycle,1
 amo_bank,bench_hit_latency_cycles,11
 amo_bank,bench_one_bank_elements_per_cycle,1
 amo_bank,bench_scattered_flits_per_cycle,0.806
-amo_bank,cell_area_um2,6001.1
+amo_bank,cell_area_um2,5953.99
 amo_bank,core_area_um2,13085.5
 amo_bank,die_area_um2,13591.6
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
-amo_bank,hold_slack_ns,0.008834
+amo_bank,hold_slack_ns,0.006218
 amo_bank,period_ns,1
-amo_bank,power_mw,54.6235
-amo_bank,setup_slack_ns,0.002156
+amo_bank,power_mw,54.692
+amo_bank,setup_slack_ns,-0.00683
 amo_bank,synth_cells,31193
 amo_bank,timed_endpoints,35290
-amo_bank,wire_length_um,281044
+amo_bank,wire_length_um,275860
 lyttelton_amo,bench_cycles,4937
 lyttelton_amo,bench_flits_per_cycle,1
 lyttelton_amo,bench_hit_latency_cycles,11

@@ -26,7 +26,7 @@ Figures are from the runs named, at the commit given in `runs/runs.csv` and
 timing figure that includes them is an estimate. Nothing is signed off. The
 bank's latest routed build is bank-route-14 (a clean build of commit 64eafa0,
 whose tree gives each register file a clock buffer of its own), judged by
-bank-signoff-8, which fails slack (setup) and leaves electrical open, with grid and ir open as 'tool:' rows; routing, LVS, hold, clock slew and the bench pass, and its drc, power, coverage and gatesim checks had not finished when this was written. The earlier bank-route-11 (bank-signoff-7)
+bank-signoff-8, SIGNOFF FAIL with 23 checks passed: slack fails (setup), clocks failed only on its stale pending row (now removed), electrical is open, and grid and ir stay open as 'tool:' rows; routing, DRC, LVS, hold, clock slew, the bench, coverage, gate-level simulation and the mutants pass. The earlier bank-route-11 (bank-signoff-7)
 met setup by 2.2 ps but failed clock slew on one pin; bank-route-14 misses
 setup by 6.8 ps on 9 endpoints of the tag copies' set path instead. The top has
 not been rebuilt on the new bank: its figures marked first pass come from
@@ -43,7 +43,7 @@ links into the divided register clock), as have its grid and clock tree
 | core clock, bank | 1.0 GHz | sign-off, slow corner: WNS -6.8 ps on 9 of 17,308 endpoints, elem_set to the tag copies (open); bank-route-11 met it by 2.2 ps | bank-signoff-8, bank-route-14 |
 | hold, bank | met at every corner | passes at every corner, worst +6.2 ps at the fast corner | bank-signoff-8 |
 | routing, bank | no violation | none after nine rounds, sign-off routing passes | bank-route-14, bank-signoff-8 |
-| DRC and LVS, bank | clean | both pass | bank-signoff-7 |
+| DRC and LVS, bank | clean | both pass | bank-signoff-8 |
 | slew, bank | 200 ps | 29, 47 and 66 pins over at the slow, typical and fast corners, worst 228, 232 and 246 ps, all loads of one 50-pin net (open) | bank-signoff-8 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
@@ -52,7 +52,7 @@ links into the divided register clock), as have its grid and clock tree
 | bank utilization | 52% | 52.0% (standard cells over the core less macros and halos) | metrics-r14 |
 | SLVT share | at most 25% of cells | bank 13.4%, top 4.1% (first pass) | metrics-r14, top-route-8 |
 | bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells); 37,925 routed in bank-route-14 | bank-route-10, bank-route-14 |
-| bank power | none | 54.8 mW on the sign-off workload | bank-signoff-6 |
+| bank power | none | 54.7 mW on the sign-off workload | bank-signoff-8 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
 | hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open) | top-signoff-3 |
 | routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); with the 90 um spine global route left none (trial); with the new grid and tree, 43 gcells were left only with half the M6 straps removed (probes) | top-route-8, top-fp-1, top-grt-probe-1 |
