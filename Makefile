@@ -86,7 +86,7 @@ BANK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20
 .PHONY: bank-eco
 bank-eco: bank-route-fix
 	$(call stage,eco,$(BANK_STAMPS)/route-fix $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl,\
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_fix.odb \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_fix.odb ECO_BASE_SDC=$(CURDIR)/flow/amo_bank/func.sdc \
 	    $(BANK_ECO_SETTINGS) && \
 	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_fix.odb \
 	    ECO_ROUTED=5_route.odb)

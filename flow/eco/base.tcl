@@ -6,8 +6,10 @@
 # need the whole block routed again: the router, given a routed database, routes every net over its
 # wires (629,559 violations at 30% of the first round on an ECO of bank-route-9, in the repair's own
 # session as in a session of its own).
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_BASE_START) 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/$::env(ECO_BASE_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $::env(PROJECT_DIR) flow lib report.tcl]
 source [file join $::env(PROJECT_DIR) flow eco common.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -20,6 +22,15 @@ log_cmd write_spef $spef
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $spef
 }
+# The constraints are read here, on the routed tree, and not from the SDC that the stages wrote: the port
+# budgets count from the register nearest the clock's mean arrival, and the SDC written at global route
+# names the one chosen then. On bank-route-14 that register's routed arrival at the slow corner was 15 ps
+# before the one that the routed tree gives (321.6 against 336.8 ps), and the last repair read +10.7 ps
+# on elem_set[0] to a tag copy where sign-off, choosing on the routed tree, read -6.8 ps (probe refpin).
+# setup in the functional mode, as sign-off judges it at 1 GHz
+set ::clock_tree_built 1
+set ::env(FLOW_SCAN_FREE) 0
+log_cmd read_sdc $::env(ECO_BASE_SDC)
 set_propagated_clock [all_clocks]
 
 eco_snapshot
