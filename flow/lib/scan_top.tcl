@@ -136,8 +136,10 @@ proc scan_top_place {inst x y} {
 # c mod 8 of the four banks in its row (chains 0 to 7 the upper row), so it runs west to east along the spine.
 # The top's flops are cut into five spans by the x of each bank column's scan pins, and each span into sixteen
 # bands of equal count by y, the upper eight for the upper row. A chain takes its band of every span in order
-# of x, so each chain gets about a sixteenth of the top's flops.
-proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer latch_master buffer_master} {
+# of x, so each chain gets about a sixteenth of the top's flops. The flops behind the divider's gate lead
+# each band, right after its scan input or lockup latch, so that a chain crosses between the two clocks
+# at most once a band, and only from the divided branch into the free one.
+proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer divider_gate latch_master buffer_master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set count [llength $in_ports]
@@ -174,6 +176,21 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer latc
     lappend edges [expr {$sum / $pins}]
   }
 
+  # flops behind the divider's gate
+  set gate [$block findInst $divider_gate]
+  if {$gate eq "NULL"} {
+    utl::error FLW 965 "no clock gate $divider_gate"
+  }
+  set divided {}
+  foreach iterm [scan_top_loads [[$gate findITerm GCLK] getNet]] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+      dict set divided [[$iterm getInst] getName] 1
+    }
+  }
+  if {![dict size $divided]} {
+    utl::error FLW 966 "no scan flop behind $divider_gate"
+  }
+
   # flops by span, with each second synchronizer stage held back to follow its first
   set pairs [scan_top_synchronizers $synchronizer]
   set followers {}
@@ -207,7 +224,9 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer latc
     for {set chain 0} {$chain < $count} {incr chain} {
       set band [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
       set flops {}
-      foreach entry [lsort -integer -index 0 $band] {
+      set leading [lmap entry $band {expr {[dict exists $divided [lindex $entry 2]] ? $entry : [continue]}}]
+      set following [lmap entry $band {expr {[dict exists $divided [lindex $entry 2]] ? [continue] : $entry}}]
+      foreach entry [concat [lsort -integer -index 0 $leading] [lsort -integer -index 0 $following]] {
         set inst [lindex $entry 3]
         lappend flops $inst
         if {[dict exists $pairs [$inst getName]]} {
@@ -235,6 +254,8 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer latc
     }
   }
 
+  set leaving 0
+  set entering {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set row [expr {$chain / $bank_chains}]
     set bit [expr {$chain % $bank_chains}]
@@ -244,6 +265,15 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer latc
 
     for {set span 0} {$span <= $columns} {incr span} {
       foreach inst $band_flops($span,$chain) {
+        if {$last ne "" && [string match "SDF*" [[$last getMaster] getName]]} {
+          set from [dict exists $divided [$last getName]]
+          set to [dict exists $divided [$inst getName]]
+          if {$from && !$to} {
+            incr leaving
+          } elseif {!$from && $to} {
+            lappend entering "[$last getName] -> [$inst getName]"
+          }
+        }
         set scan_in [$inst findITerm SI]
         $scan_in disconnect
         $scan_in connect $net
@@ -296,6 +326,14 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer latc
     scan_top_place $buffer $x $y
     set row_banks [lrange $banks [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]
     utl::info FLW 958 "chain $chain: $flop_count top flops and chain $bit of [[lindex $row_banks 0] getName] to [[lindex $row_banks end] getName]"
+  }
+
+  # Links from the free branch into the divided one missed hold by up to 174 ps at top-place-12's global
+  # route, where hold repair stopped at its buffer cap, so the order above must leave none.
+  utl::info FLW 967 "[dict size $divided] flops behind $divider_gate, [llength $entering] scan links into them\
+    and $leaving out of them"
+  if {[llength $entering]} {
+    utl::error FLW 968 "[llength $entering] scan links enter the branch of $divider_gate, first [lindex $entering 0]"
   }
 
   # every flop and every bank chain now lies on a chain
