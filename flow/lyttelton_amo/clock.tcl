@@ -245,7 +245,52 @@ utl::info FLW 982 "$fixed cells of the clock tree held in place"
 
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
+
+# divided clock
+# With both corners in one session, OpenSTA gives reg_clk the fast corner's latency up to the divider's
+# gate as its early edge and the slow corner's as its late one, at both corners. On top-place-12's tree
+# the register block then missed hold by up to 181 ps from core_clk at the fast corner and 151 ps into
+# it at the slow one, although one corner at a time clocks it within 6 ps of the free registers, and
+# hold repair at global route spent its buffer cap there. The flow therefore times the register block
+# on core_clk through the gate and its AXI4-Lite ports over two core cycles, as reg_clk does. Sign-off
+# keeps the divided clock. Delays on reg_clk are read without their reference pin, since OpenSTA
+# crashes once a delay that has one is deleted with its clock.
+proc flow_unreferenced {words} {
+  set at [lsearch -exact $words -reference_pin]
+  if {[lsearch -exact $words reg_clk] < 0 || $at < 0} {
+    return $words
+  }
+  return [lreplace $words $at [expr {$at + 1}]]
+}
+rename ::set_input_delay ::flow_set_input_delay
+rename ::set_output_delay ::flow_set_output_delay
+proc ::set_input_delay {args} {
+  ::flow_set_input_delay {*}[flow_unreferenced $args]
+}
+proc ::set_output_delay {args} {
+  ::flow_set_output_delay {*}[flow_unreferenced $args]
+}
 read_sdc $::env(TOP_SDC)
+rename ::set_input_delay ""
+rename ::set_output_delay ""
+rename ::flow_set_input_delay ::set_input_delay
+rename ::flow_set_output_delay ::set_output_delay
+
+delete_generated_clock [get_clocks reg_clk]
+set core_edge [at_mean_arrival core_clk]
+set inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*]
+  axi_rready}]
+set_input_delay {*}$core_edge -max 1000 $inputs
+set_input_delay {*}$core_edge -min 0 $inputs
+set_multicycle_path -setup 2 -from $inputs
+set_multicycle_path -hold 1 -from $inputs
+set outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_output_delay {*}$core_edge -max 1000 $outputs
+set_output_delay {*}$core_edge -min 0 $outputs
+set_multicycle_path -setup 2 -to $outputs
+set_multicycle_path -hold 1 -to $outputs
+utl::info FLW 969 "register block timed on core_clk in the flow, [llength $inputs] AXI4-Lite inputs and\
+  [llength $outputs] outputs over two cycles"
 
 # With scan_en free in the flow, the scan links are timed at the functional clocks, and a link from a
 # bank's lockup latch, which opens on the falling edge, into a reg_clk register has half a core cycle
