@@ -104,3 +104,4 @@ ci-rehearsal-9,2026-12-23,both,CI rehearsal,,,,,,,,,9ada827,.ci/run on a clean c
 top-place-12,2026-12-23,lyttelton_amo,global route (trial),-0.0087,,-0.1742,0,,10128.5,72681,70.2,9ada827,top-place-11 again with the placed bank's views written with an ideal clock; tree and global route on views of bank-route-14's global-route database written by hand; tree setup -2 ps hold -181 ps; global route 14 min 41 s with no overflow; setup repair to -8.7 ps; hold repair stopped at its 5% cap (RSZ-0060; 3944 buffers) at -174.2 ps on scan links from core_clk into the divided reg_clk branch (225 ps later); area and cells from the tree step
 bank-route-14,2026-12-23,amo_bank,placement to GDS,-0.0068,-0.03,0.0062,0,0,5954.0,37925,52.0,64eafa0,clean build at 8 threads: tree and global route as bank-route-13; detailed route clean after nine rounds in 3 h 59 min (21383 4641 4019 432 63 18 16 16 0); last repair 40 Vt swaps; sign-off (bank-signoff-8) setup -6.8 ps on 9 endpoints and 29/47/66 slew pins over on one 50-pin net; skew 61.8/47.8 ps; hold buffers 3.98%; utilization by the own script
 bank-signoff-8,2026-12-23,amo_bank,sign-off (whole),-0.0068,-0.03,0.0062,,0,5954.0,37925,,64eafa0,SIGNOFF FAIL on bank-route-14: 23 passed; failed slack (-6.8 ps on 9 endpoints elem_set to the tag copies) and clocks (only the stale pending row; clock slew passes); open electrical (29/47/66 pins on one 50-pin net) and grid ir (tool rows); 51 min at -j 10
+top-place-13,2026-12-23,lyttelton_amo,global route (trial),0.0002,,-0.0169,0,,10002.6,71460,70.2,dd981f1,top-place-12 again with the register block timed on core_clk through the divider's gate in the flow (two-corner sessions gave reg_clk mixed latencies) and divided flops first in each scan band; tree and global route on the routed bank-route-14 views; tree hold -58 ps with 5972 buffers; first global route with no overflow; setup repair to +0.2 ps; hold repair stalled at -16.9 ps (TNS -185.8 ps) on a scan link into u_mem_arbiter.g_slot[6] and was stopped; no database written; area and cells from the tree step
