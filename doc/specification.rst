@@ -744,9 +744,14 @@ a single endpoint and adds buffers that gain nothing (run bank-route-12). The de
 router runs at most 21 rounds, since its later rounds take about 3 minutes
 each, and a second route runs where it still leaves markers. The last repair
 reads parasitics extracted at both corners and swaps cells to a faster Vt of
-the same footprint, so that no wire changes (``make bank-eco``). Repairs that
-add or resize cells are left out of it, because the detailed router, given a
-routed database, routes the whole block again.
+the same footprint, so that no wire changes (``make bank-eco``). It reads the
+functional constraints again once the parasitics are in, because the input and
+output budgets count from the register nearest the clock's mean arrival, and
+the register named at global route arrives 15 ps early on the routed tree
+(bank-eco-1). Repairs that add or resize cells are left out of it, because the
+detailed router, given a routed database, routes the whole block again, and a
+route of the touched nets alone stops on pins without an access point
+(eco-route-probe-1).
 
 Die and spine
 ~~~~~~~~~~~~~

@@ -105,3 +105,6 @@ top-place-12,2026-12-23,lyttelton_amo,global route (trial),-0.0087,,-0.1742,0,,1
 bank-route-14,2026-12-23,amo_bank,placement to GDS,-0.0068,-0.03,0.0062,0,0,5954.0,37925,52.0,64eafa0,clean build at 8 threads: tree and global route as bank-route-13; detailed route clean after nine rounds in 3 h 59 min (21383 4641 4019 432 63 18 16 16 0); last repair 40 Vt swaps; sign-off (bank-signoff-8) setup -6.8 ps on 9 endpoints and 29/47/66 slew pins over on one 50-pin net; skew 61.8/47.8 ps; hold buffers 3.98%; utilization by the own script
 bank-signoff-8,2026-12-23,amo_bank,sign-off (whole),-0.0068,-0.03,0.0062,,0,5954.0,37925,,64eafa0,SIGNOFF FAIL on bank-route-14: 23 passed; failed slack (-6.8 ps on 9 endpoints elem_set to the tag copies) and clocks (only the stale pending row; clock slew passes); open electrical (29/47/66 pins on one 50-pin net) and grid ir (tool rows); 51 min at -j 10
 top-place-13,2026-12-23,lyttelton_amo,global route (trial),0.0002,,-0.0169,0,,10002.6,71460,70.2,dd981f1,top-place-12 again with the register block timed on core_clk through the divider's gate in the flow (two-corner sessions gave reg_clk mixed latencies) and divided flops first in each scan band; tree and global route on the routed bank-route-14 views; tree hold -58 ps with 5972 buffers; first global route with no overflow; setup repair to +0.2 ps; hold repair stalled at -16.9 ps (TNS -185.8 ps) on a scan link into u_mem_arbiter.g_slot[6] and was stopped; no database written; area and cells from the tree step
+eco-route-probe-1,2026-12-23,amo_bank,ECO route probe,,,,,,,,,2b5d619,four probes routing only an ECO's touched nets on bank-route-14's final database (1 buffer from repair_design); each stopped in the router's first round with DRT-1231 (a pin without access point) even with 898 neighbouring nets routed again; the ECO keeps its full route
+bank-eco-1,2026-12-23,amo_bank,last repair on routed database,0.0098,0,0.0062,0,0,5954.0,37925,52.0,2b5d619,bank-route-14 with the last repair reading the SDC again on the routed tree: start -35.5 ps; 304 Vt swaps to +10.0 ps; sign-off setup +9.8 ps; SLVT 14.1%; skew 61.8/47.8 ps; hold buffers 3.98%; scan shift passes (metrics-r15)
+bank-signoff-9,2026-12-23,amo_bank,sign-off (whole; --record),0.0098,0,0.0062,,0,5954.0,37925,,2b5d619,SIGNOFF FAIL on bank-eco-1: 24 passed; slack failed only on its stale pending row (setup +9.8 ps slow; hold +6.2 ps fast); open electrical (29/47/66 pins on the 50-pin net of place6306) and grid ir (tool rows); 90 min at -j 4 beside the prod ECO route

@@ -11,8 +11,8 @@ amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
 amo_bank,hold_slack_ns,0.006218
 amo_bank,period_ns,1
-amo_bank,power_mw,54.692
-amo_bank,setup_slack_ns,-0.00683
+amo_bank,power_mw,54.7103
+amo_bank,setup_slack_ns,0.009768
 amo_bank,synth_cells,31193
 amo_bank,timed_endpoints,35290
 amo_bank,wire_length_um,275860

@@ -24,35 +24,40 @@ own logic; the other pictures are in `runs/`.
 Figures are from the runs named, at the commit given in `runs/runs.csv` and
 `runs/signoff.csv`; the register files have typical-only Liberty, so every
 timing figure that includes them is an estimate. Nothing is signed off. The
-bank's latest routed build is bank-route-14 (a clean build of commit 64eafa0,
-whose tree gives each register file a clock buffer of its own), judged by
-bank-signoff-8, SIGNOFF FAIL with 23 checks passed: slack fails (setup), clocks failed only on its stale pending row (now removed), electrical is open, and grid and ir stay open as 'tool:' rows; routing, DRC, LVS, hold, clock slew, the bench, coverage, gate-level simulation and the mutants pass. The earlier bank-route-11 (bank-signoff-7)
-met setup by 2.2 ps but failed clock slew on one pin; bank-route-14 misses
-setup by 6.8 ps on 9 endpoints of the tag copies' set path instead. The top has
-not been rebuilt on the new bank: its figures marked first pass come from
-top-route-8 and top-signoff-3 on the earlier bank. Its spread floorplan has
-been tried to global route only (top-place-11 and top-place-12: no overflow,
-setup -8.7 ps on estimated bank views, hold repair stopped at its cap on scan
-links into the divided register clock), as have its grid and clock tree
-(top-fp-1, ir-grid-1, top-clock-1c).
+bank's latest routed build is bank-route-14 (a clean build of commit 64eafa0),
+with its last repair run again at commit 2b5d619 on port budgets taken from the
+routed tree (bank-eco-1). bank-signoff-9 judged it SIGNOFF FAIL with 24 checks
+passed: slack failed only on its stale pending row, since removed, as setup
+(+9.8 ps) and hold (+6.2 ps) pass at every corner; electrical is open on one
+50-pin net, and grid and ir stay open as 'tool:' rows; routing, DRC, LVS, clock
+slew, the bench, coverage, gate-level simulation and the mutants pass. The
+production ECO of this database was started in the same session and had not
+finished its route when these figures were written. The top has not been
+rebuilt on the new bank: its figures marked first pass come from top-route-8
+and top-signoff-3 on the earlier bank. Its spread floorplan has been tried to
+global route only. top-place-13 reached no overflow and setup +0.2 ps after
+repair, with the register block timed on core_clk in the flow and the divided
+clock's flops first in each scan band, but its hold repair stalled at -16.9 ps
+on a scan link into a late gated branch and wrote no database. Its grid and
+clock tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS -6.8 ps on 9 of 17,308 endpoints, elem_set to the tag copies (open); bank-route-11 met it by 2.2 ps | bank-signoff-8, bank-route-14 |
-| hold, bank | met at every corner | passes at every corner, worst +6.2 ps at the fast corner | bank-signoff-8 |
-| routing, bank | no violation | none after nine rounds, sign-off routing passes | bank-route-14, bank-signoff-8 |
-| DRC and LVS, bank | clean | both pass | bank-signoff-8 |
-| slew, bank | 200 ps | 29, 47 and 66 pins over at the slow, typical and fast corners, worst 228, 232 and 246 ps, all loads of one 50-pin net (open) | bank-signoff-8 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +9.8 ps (passes); bank-route-14 before its last repair read the routed tree missed by 6.8 ps | bank-signoff-9, bank-eco-1 |
+| hold, bank | met at every corner | passes at every corner, worst +6.2 ps at the fast corner | bank-signoff-9 |
+| routing, bank | no violation | none after nine rounds, sign-off routing passes | bank-route-14, bank-signoff-9 |
+| DRC and LVS, bank | clean | both pass | bank-signoff-9 |
+| slew, bank | 200 ps | 29, 47 and 66 pins over at the slow, typical and fast corners, worst 228, 232 and 246 ps, all loads of one 50-pin net (open) | bank-signoff-9 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
-| bank skew | at most 80 ps | 61.8 ps slow, 47.8 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r14 |
-| hold-buffer area | under 8% of cell area | bank 3.98%; top 5.93% (first pass) | metrics-r14, top-route-8 |
-| bank utilization | 52% | 52.0% (standard cells over the core less macros and halos) | metrics-r14 |
-| SLVT share | at most 25% of cells | bank 13.4%, top 4.1% (first pass) | metrics-r14, top-route-8 |
+| bank skew | at most 80 ps | 61.8 ps slow, 47.8 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r15 |
+| hold-buffer area | under 8% of cell area | bank 3.98%; top 5.93% (first pass) | metrics-r15, top-route-8 |
+| bank utilization | 52% | 52.0% (standard cells over the core less macros and halos) | metrics-r15 |
+| SLVT share | at most 25% of cells | bank 14.1%, top 4.1% (first pass) | metrics-r15, top-route-8 |
 | bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells); 37,925 routed in bank-route-14 | bank-route-10, bank-route-14 |
-| bank power | none | 54.7 mW on the sign-off workload | bank-signoff-8 |
+| bank power | none | 54.7 mW on the sign-off workload | bank-signoff-9 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
 | hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open) | top-signoff-3 |
 | routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); with the 90 um spine global route left none (trial); with the new grid and tree, 43 gcells were left only with half the M6 straps removed (probes) | top-route-8, top-fp-1, top-grt-probe-1 |
