@@ -132,13 +132,94 @@ proc scan_top_place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# each band's flops in stitch order, keyed by span and chain: the divided branch first, then the other
+# flops by clock net, groups by their mean x and flops by x (with by_clock 0, all of them by x alone)
+proc scan_top_order {spans columns count divided pairs followers by_clock} {
+  set bands {}
+  for {set span 0} {$span <= $columns} {incr span} {
+    set ordered [lsort -integer -decreasing -index 1 [lsort -index 2 [dict get $spans $span]]]
+    set total [llength $ordered]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set leading {}
+      set groups {}
+      foreach entry [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]] {
+        set inst [lindex $entry 3]
+        if {[dict exists $divided [$inst getName]]} {
+          lappend leading $entry
+        } elseif {$by_clock} {
+          dict lappend groups [[$inst findITerm CLK] getNet] $entry
+        } else {
+          dict lappend groups all $entry
+        }
+      }
+      set keyed {}
+      dict for {clock entries} $groups {
+        set sum 0
+        foreach entry $entries {
+          incr sum [lindex $entry 0]
+        }
+        lappend keyed [list [expr {$sum / [llength $entries]}] [[lindex $entries 0 3] getName] $entries]
+      }
+      set flops {}
+      set entries [lsort -integer -index 0 $leading]
+      foreach group [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+        lappend entries {*}[lsort -integer -index 0 [lindex $group 2]]
+      }
+      foreach entry $entries {
+        set inst [lindex $entry 3]
+        lappend flops $inst
+        if {[dict exists $pairs [$inst getName]]} {
+          lappend flops [dict get $pairs [$inst getName]]
+        }
+      }
+      dict set bands $span,$chain $flops
+    }
+  }
+
+  # Each chain ends on a top flop after its last bank, so that scan_out changes after a rising edge
+  # rather than after the lockup latch opens on the falling one. Where no flop lies east of the last
+  # bank, the chain's most easterly flop outside a synchronizer is moved to its end.
+  for {set chain 0} {$chain < $count} {incr chain} {
+    for {set span [expr {$columns - 1}]} {$span >= 0 && [llength [dict get $bands $columns,$chain]] == 0} {incr span -1} {
+      set flops [dict get $bands $span,$chain]
+      for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+        set name [[lindex $flops $i] getName]
+        if {![dict exists $pairs $name] && ![dict exists $followers $name]} {
+          dict set bands $columns,$chain [list [lindex $flops $i]]
+          dict set bands $span,$chain [lreplace $flops $i $i]
+          break
+        }
+      }
+    }
+  }
+  return $bands
+}
+
+# links between flops on different clock nets; a band starts after a scan input or a lockup latch
+proc scan_top_crossings {bands} {
+  set crossings 0
+  dict for {key flops} $bands {
+    set last ""
+    foreach inst $flops {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$last ne "" && $clock ne $last} {
+        incr crossings
+      }
+      set last $clock
+    }
+  }
+  return $crossings
+}
+
 # Sixteen chains, each from scan_in on the west edge to scan_out on the east edge. Chain c takes bank chain
 # c mod 8 of the four banks in its row (chains 0 to 7 the upper row), so it runs west to east along the spine.
 # The top's flops are cut into five spans by the x of each bank column's scan pins, and each span into sixteen
 # bands of equal count by y, the upper eight for the upper row. A chain takes its band of every span in order
-# of x, so each chain gets about a sixteenth of the top's flops. The flops behind the divider's gate lead
-# each band, right after its scan input or lockup latch, so that a chain crosses between the two clocks
-# at most once a band, and only from the divided branch into the free one.
+# of x, so each chain gets about a sixteenth of the top's flops. Inside a band the flops are grouped by the
+# clock net of their CLK pin, as the bank's chains are, so that a link leaves a clock gate's branch only
+# where a group ends. The flops behind the divider's gate lead each band, right after its scan input or
+# lockup latch, so that a chain crosses between the two clocks at most once a band, and only from the
+# divided branch into the free one.
 proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer divider_gate latch_master buffer_master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -197,8 +278,9 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer divi
   foreach {first second} $pairs {
     dict set followers [$second getName] 1
   }
+  set spans {}
   for {set span 0} {$span <= $columns} {incr span} {
-    set spans($span) {}
+    dict set spans $span {}
   }
   foreach inst [scan_flops] {
     if {[string match "SDFL*" [[$inst getMaster] getName]]} {
@@ -214,45 +296,14 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer divi
         incr span
       }
     }
-    lappend spans($span) [list $x $y [$inst getName] $inst]
+    dict lappend spans $span [list $x $y [$inst getName] $inst]
   }
 
-  # bands of equal count, top first
-  for {set span 0} {$span <= $columns} {incr span} {
-    set ordered [lsort -integer -decreasing -index 1 [lsort -index 2 $spans($span)]]
-    set total [llength $ordered]
-    for {set chain 0} {$chain < $count} {incr chain} {
-      set band [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-      set flops {}
-      set leading [lmap entry $band {expr {[dict exists $divided [lindex $entry 2]] ? $entry : [continue]}}]
-      set following [lmap entry $band {expr {[dict exists $divided [lindex $entry 2]] ? [continue] : $entry}}]
-      foreach entry [concat [lsort -integer -index 0 $leading] [lsort -integer -index 0 $following]] {
-        set inst [lindex $entry 3]
-        lappend flops $inst
-        if {[dict exists $pairs [$inst getName]]} {
-          lappend flops [dict get $pairs [$inst getName]]
-        }
-      }
-      set band_flops($span,$chain) $flops
-    }
-  }
-
-  # Each chain ends on a top flop after its last bank, so that scan_out changes after a rising edge
-  # rather than after the lockup latch opens on the falling one. Where no flop lies east of the last
-  # bank, the chain's most easterly flop outside a synchronizer is moved to its end.
-  for {set chain 0} {$chain < $count} {incr chain} {
-    for {set span [expr {$columns - 1}]} {$span >= 0 && [llength $band_flops($columns,$chain)] == 0} {incr span -1} {
-      set flops $band_flops($span,$chain)
-      for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
-        set name [[lindex $flops $i] getName]
-        if {![dict exists $pairs $name] && ![dict exists $followers $name]} {
-          set band_flops($columns,$chain) [list [lindex $flops $i]]
-          set band_flops($span,$chain) [lreplace $flops $i $i]
-          break
-        }
-      }
-    }
-  }
+  # bands by clock net, against the order by location alone on the same placement
+  set bands [scan_top_order $spans $columns $count $divided $pairs $followers 1]
+  set by_location [scan_top_order $spans $columns $count $divided $pairs $followers 0]
+  utl::info FLW 970 "[scan_top_crossings $bands] scan links between clock nets in bands grouped by clock net,\
+    [scan_top_crossings $by_location] in bands ordered by location alone"
 
   set leaving 0
   set entering {}
@@ -264,7 +315,7 @@ proc scan_top_stitch {in_ports out_ports enable_port clock_pin synchronizer divi
     set flop_count 0
 
     for {set span 0} {$span <= $columns} {incr span} {
-      foreach inst $band_flops($span,$chain) {
+      foreach inst [dict get $bands $span,$chain] {
         if {$last ne "" && [string match "SDF*" [[$last getMaster] getName]]} {
           set from [dict exists $divided [$last getName]]
           set to [dict exists $divided [$inst getName]]
