@@ -105,3 +105,4 @@ top-place-12,2026-12-23,lyttelton_amo,global route (trial),-0.0087,,-0.1742,0,,1
 bank-route-14,2026-12-23,amo_bank,placement to GDS,-0.0068,-0.03,0.0062,0,0,5954.0,37925,52.0,64eafa0,clean build at 8 threads: tree and global route as bank-route-13; detailed route clean after nine rounds in 3 h 59 min (21383 4641 4019 432 63 18 16 16 0); last repair 40 Vt swaps; sign-off (bank-signoff-8) setup -6.8 ps on 9 endpoints and 29/47/66 slew pins over on one 50-pin net; skew 61.8/47.8 ps; hold buffers 3.98%; utilization by the own script
 bank-signoff-8,2026-12-23,amo_bank,sign-off (whole),-0.0068,-0.03,0.0062,,0,5954.0,37925,,64eafa0,SIGNOFF FAIL on bank-route-14: 23 passed; failed slack (-6.8 ps on 9 endpoints elem_set to the tag copies) and clocks (only the stale pending row; clock slew passes); open electrical (29/47/66 pins on one 50-pin net) and grid ir (tool rows); 51 min at -j 10
 top-place-13,2026-12-23,lyttelton_amo,global route (trial),0.0002,,-0.0169,0,,10002.6,71460,70.2,dd981f1,top-place-12 again with the register block timed on core_clk through the divider's gate in the flow (two-corner sessions gave reg_clk mixed latencies) and divided flops first in each scan band; tree and global route on the routed bank-route-14 views; tree hold -58 ps with 5972 buffers; first global route with no overflow; setup repair to +0.2 ps; hold repair stalled at -16.9 ps (TNS -185.8 ps) on a scan link into u_mem_arbiter.g_slot[6] and was stopped; no database written; area and cells from the tree step
+top-place-14,2026-12-23,lyttelton_amo,global route (trial),-0.0141,,-0.0348,0,,9770.3,68369,70.0,374edf5,top-place-13 again with each scan band grouped by clock net (362 links between clock nets against 3529 by location on the same placement); tree hold -53 ps with 2459 buffers (5972 before); first global route with no overflow; setup repair to -14.1 ps; hold repair at -34.8 ps (TNS -15.45 ns) after 220 rounds and 856 buffers on functional fill_data endpoints and still gaining when stopped at the time limit; no database written; area and cells from the tree step
