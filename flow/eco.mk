@@ -76,9 +76,10 @@ eco-bank-route: $(ECO_BANK_AFTER)
 	    ECO_DRT_ITERATIONS=$(ECO_BANK_DRT_ITERATIONS))
 
 # the stock final step extracts the prod's parasitics and writes its netlist; the GDS merge follows
+# As in the base's final step, the grid analysis is left out: it stops on this floorplan's grid (PSM-0069).
 eco-bank-final: eco-bank-route
 	$(call eco_stage,$(ECO_BANK_STAMPS),bank-final,$(ECO_BANK_STAMPS)/bank-route $(BANK_COMMON),\
-	  $(ECO_BANK_ORFS) do-6_report && $(ECO_BANK_ORFS) do-gds)
+	  $(ECO_BANK_ORFS) do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= && $(ECO_BANK_ORFS) do-gds)
 
 # one session a corner, as for the base's views
 eco-bank-views: eco-bank-final
