@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -18,9 +19,22 @@ MODELS = [
 ]
 
 
+# the group that holds the miter's own equality asserts
+EQUAL = "equal"
+
+
+class Group:
+    def __init__(self, name, checks, engine=None, depth=None):
+        self.name = name
+        self.checks = checks
+        self.engine = engine
+        self.depth = depth
+
+
 class Mutant:
     def __init__(self, name, design, path, old, new, bad, depth, expose=(),
-                 unequal=(), checks="", reset_steps=2, reset_held="", abstract=(), timeout=3600):
+                 unequal=(), checks="", reset_steps=2, reset_held="", abstract=(), timeout=3600,
+                 engine="smtbmc yices", groups=()):
         self.name = name
         self.design = design
         self.path = path
@@ -35,6 +49,11 @@ class Mutant:
         self.reset_held = reset_held
         self.abstract = list(abstract)
         self.timeout = timeout
+        self.engine = engine
+        self.groups = list(groups)
+        names = [group.name for group in self.groups]
+        if len(set(names)) != len(names) or EQUAL in names:
+            raise SystemExit(f"group names must differ and not be {EQUAL}: {names}")
 
 
 def sanitize(name):
@@ -202,18 +221,34 @@ def wrapper(design, mutant, gold, gate):
     # the ports in every cycle after reset, the next state from every such cycle on
     registers = [name for name in outputs if name in state and name not in own]
     ports = [name for name in outputs if name not in state]
-    lines.append("  always @* begin")
+    equal = ["  always @* begin"]
     for name in ports:
-        lines.append(f"    if (checking) assert (gold_{names[name]} == gate_{names[name]});")
+        equal.append(f"    if (checking) assert (gold_{names[name]} == gate_{names[name]});")
     for name in registers:
-        lines.append(f"    if (checked) assert (gold_{names[name]} == gate_{names[name]});")
-    lines.append("  end")
-    lines.append("")
+        equal.append(f"    if (checked) assert (gold_{names[name]} == gate_{names[name]});")
+    equal.append("  end")
+    includes = {}
+    if not mutant.groups:
+        lines += equal
+        lines.append("")
     lines.append(mutant.checks.strip("\n"))
     lines.append("")
 
+    # each group in a file of its own, which the sby tasks select by source
+    if mutant.groups:
+        includes[include_file(EQUAL)] = "\n".join(equal) + "\n"
+        for group in mutant.groups:
+            includes[include_file(group.name)] = group.checks.strip("\n") + "\n"
+        for file in includes:
+            lines.append(f'`include "{file}"')
+        lines.append("")
+
     lines.append("endmodule")
-    return "\n".join(lines) + "\n", len(ports) + len(registers), own
+    return "\n".join(lines) + "\n", len(ports) + len(registers), own, includes
+
+
+def include_file(group):
+    return f"checks_{group}.vh"
 
 
 def run(command, log, cwd, timeout=None):
@@ -224,7 +259,8 @@ def run(command, log, cwd, timeout=None):
 def prove(mutant, arguments):
     with open(os.path.join(ROOT, "designs", mutant.design + ".json")) as source:
         design = json.load(source)
-    work = os.path.abspath(os.path.join(arguments.work, mutant.name + ("_bad" if arguments.bad else "")))
+    suffix = ("_bad" if arguments.bad else "") + (f"_bmc{arguments.bmc}" if arguments.bmc else "")
+    work = os.path.abspath(os.path.join(arguments.work, mutant.name + suffix))
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     start = time.time()
@@ -242,44 +278,112 @@ def prove(mutant, arguments):
     gold = read_ports(os.path.join(work, "gold.il"), "gold")
     gate = read_ports(os.path.join(work, "gate.il"), "gate")
 
-    text, asserted, own = wrapper(design, mutant, gold, gate)
+    text, asserted, own, includes = wrapper(design, mutant, gold, gate)
     with open(os.path.join(work, "miter.v"), "w") as output:
         output.write(text)
-    with open(os.path.join(work, "miter.sby"), "w") as output:
-        output.write(sby_file(mutant.depth, mutant.timeout))
-    try:
-        run(["sby", "-f", "miter.sby"], os.path.join(work, "sby.out"), work, timeout=mutant.timeout + 600)
-    except subprocess.TimeoutExpired:
-        pass
+    for file, body in includes.items():
+        with open(os.path.join(work, file), "w") as output:
+            output.write(body)
+
+    tasks = plan(mutant, arguments, list(includes))
+    unknown = set(arguments.task) - {task for task, _, _ in tasks}
+    if unknown:
+        raise SystemExit(f"no task named {sorted(unknown)}; the tasks are {[task for task, _, _ in tasks]}")
+    chosen = [entry for entry in tasks if not arguments.task or entry[0] in arguments.task]
+    for task, sby, _ in tasks:
+        with open(os.path.join(work, f"{task}.sby"), "w") as output:
+            output.write(sby)
+
+    def solve(task):
+        began = time.time()
+        try:
+            run(["sby", "-f", f"{task}.sby"], os.path.join(work, f"{task}.out"), work, timeout=mutant.timeout + 600)
+        except subprocess.TimeoutExpired:
+            pass
+        return task_status(work, task), time.time() - began
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(solve, [task for task, _, _ in chosen]))
 
     # a run that stopped, timed out or could not decide is not a proof
-    status = "ERROR"
-    status_file = os.path.join(work, "miter", "status")
-    if os.path.exists(status_file):
-        with open(status_file) as source:
-            status = source.read().split()[0]
     seconds = time.time() - start
-    proved = status == "PASS"
-    print(f"{mutant.name}: {'PROVED' if proved else 'NOT PROVED'} (sby {status}; "
+    if len(tasks) > 1 or arguments.bmc:
+        for (task, _, depth), (status, taken) in zip(chosen, results):
+            print(f"{mutant.name} {task}: sby {status} (depth {depth}; {taken:.0f} s; {work}/{task})")
+    statuses = [status for status, _ in results]
+    passed = all(status == "PASS" for status in statuses) and len(chosen) == len(tasks)
+    summary = "sby " + ", ".join(sorted(set(statuses)))
+    if len(chosen) < len(tasks):
+        summary += f", {len(chosen)} of {len(tasks)} tasks run"
+    if arguments.bmc:
+        verdict = f"no assert fails within {arguments.bmc} steps" if passed else "an assert fails or the run did not end"
+        print(f"{mutant.name}: {verdict} ({summary}; from reset; {seconds:.0f} s; {work})")
+        return passed
+    print(f"{mutant.name}: {'PROVED' if passed else 'NOT PROVED'} ({summary}; "
           f"{asserted} ports and registers asserted equal, {len(own)} left to the checks; "
           f"depth {mutant.depth}; {seconds:.0f} s; {work})")
-    return proved
+    return passed
 
 
-def sby_file(depth, timeout):
+def task_status(work, task):
+    status_file = os.path.join(work, task, "status")
+    if not os.path.exists(status_file):
+        return "ERROR"
+    with open(status_file) as source:
+        return source.read().split()[0]
+
+
+def plan(mutant, arguments, includes):
+    if arguments.bmc:
+        return [("miter", sby_file("bmc", arguments.bmc, mutant.timeout, mutant.engine, includes), arguments.bmc)]
+    if not mutant.groups:
+        return [("miter", sby_file("prove", mutant.depth, mutant.timeout, mutant.engine), mutant.depth)]
+
+    # one task per group, then the equality. A task takes the groups before it
+    # as assumptions in the same cycle and the groups after it one cycle late,
+    # so no task assumes what it proves and together they make one induction.
+    # The equality is left out of the others, since no invariant reads it.
+    order = mutant.groups + [Group(EQUAL, "", mutant.engine, mutant.depth)]
+    tasks = []
+    for index, group in enumerate(order):
+        edits = []
+        for other_index, other in enumerate(order):
+            if other is group:
+                continue
+            selection = f"t:$check a:src={include_file(other.name)}:* %i"
+            edits.append(f"select -assert-min 1 {selection}")
+            if other_index < index:
+                edits.append(f"chformal -assert -assert2assume {selection}")
+            elif other.name == EQUAL:
+                edits.append(f"chformal -assert -remove {selection}")
+            else:
+                edits.append(f"chformal -assert -delay 1 {selection}")
+                edits.append(f"chformal -assert -assert2assume {selection}")
+        depth = group.depth or mutant.depth
+        engine = group.engine or mutant.engine
+        tasks.append((group.name, sby_file("prove", depth, mutant.timeout, engine, includes, edits), depth))
+    return tasks
+
+
+def sby_file(mode, depth, timeout, engine, includes=(), edits=()):
+    # the delayed assumptions would be moved back a cycle by sby's early assumes
+    early = "assume_early off\n" if edits else ""
+    read = "read_verilog -sv -formal miter.v\nprep -flatten -top miter"
+    if edits:
+        read = "read_verilog -sv -formal miter.v\nhierarchy -top miter\nproc\n" + "\n".join(edits) + "\nprep -flatten -top miter"
+    files = "".join(f"{file}\n" for file in includes)
     return f"""[options]
-mode prove
+mode {mode}
 depth {depth}
 timeout {timeout}
-
+{early}
 [engines]
-smtbmc yices
+{engine}
 
 [script]
 read_rtlil gold.il
 read_rtlil gate.il
-read_verilog -sv -formal miter.v
-prep -flatten -top miter
+{read}
 # the mutated copy's flops hold what the original's compute from the same state,
 # and merging them is the equal start that the wrapper assumes
 opt_merge
@@ -289,13 +393,17 @@ opt -keepdc
 gold.il
 gate.il
 miter.v
-"""
+{files}"""
 
 
 def main(mutant):
     parser = argparse.ArgumentParser(description=f"sequential equivalence of mutant {mutant.name}")
     parser.add_argument("--work", default=os.environ.get("MUTANTS_WORK", os.path.join(ROOT, "build", "mutants_proofs")))
     parser.add_argument("--bad", action="store_true", help="prove a visible mutant of the same signal instead, which must fail")
+    parser.add_argument("--bmc", type=int, default=0, metavar="DEPTH",
+                        help="search for a failing assert within DEPTH steps of reset instead of proving")
+    parser.add_argument("--task", action="append", default=[], help="run only this task of a split proof, which then proves nothing")
+    parser.add_argument("--jobs", type=int, default=1, help="tasks run at once")
     arguments = parser.parse_args()
     proved = prove(mutant, arguments)
     sys.exit(0 if proved else 1)
