@@ -24,17 +24,18 @@ EQUAL = "equal"
 
 
 class Group:
-    def __init__(self, name, checks, engine=None, depth=None):
+    def __init__(self, name, checks, engine=None, depth=None, needs=None):
         self.name = name
         self.checks = checks
         self.engine = engine
         self.depth = depth
+        self.needs = needs
 
 
 class Mutant:
     def __init__(self, name, design, path, old, new, bad, depth, expose=(),
                  unequal=(), checks="", reset_steps=2, reset_held="", abstract=(), timeout=3600,
-                 engine="smtbmc yices", groups=()):
+                 engine="smtbmc yices", groups=(), needs=None):
         self.name = name
         self.design = design
         self.path = path
@@ -51,9 +52,13 @@ class Mutant:
         self.timeout = timeout
         self.engine = engine
         self.groups = list(groups)
+        self.needs = needs
         names = [group.name for group in self.groups]
         if len(set(names)) != len(names) or EQUAL in names:
             raise SystemExit(f"group names must differ and not be {EQUAL}: {names}")
+        for group in self.groups + [self]:
+            if group.needs is not None and not set(group.needs) <= set(names):
+                raise SystemExit(f"{group.name} needs groups that are not defined: {group.needs}")
 
 
 def sanitize(name):
@@ -307,7 +312,7 @@ def prove(mutant, arguments):
 
     # a run that stopped, timed out or could not decide is not a proof
     seconds = time.time() - start
-    if len(tasks) > 1 or arguments.bmc:
+    if len(tasks) > 1:
         for (task, _, depth), (status, taken) in zip(chosen, results):
             print(f"{mutant.name} {task}: sby {status} (depth {depth}; {taken:.0f} s; {work}/{task})")
     statuses = [status for status, _ in results]
@@ -334,16 +339,17 @@ def task_status(work, task):
 
 
 def plan(mutant, arguments, includes):
-    if arguments.bmc:
-        return [("miter", sby_file("bmc", arguments.bmc, mutant.timeout, mutant.engine, includes), arguments.bmc)]
+    mode = "bmc" if arguments.bmc else "prove"
     if not mutant.groups:
-        return [("miter", sby_file("prove", mutant.depth, mutant.timeout, mutant.engine), mutant.depth)]
+        depth = arguments.bmc or mutant.depth
+        return [("miter", sby_file(mode, depth, mutant.timeout, mutant.engine), depth)]
 
     # one task per group, then the equality. A task takes the groups before it
     # as assumptions in the same cycle and the groups after it one cycle late,
     # so no task assumes what it proves and together they make one induction.
-    # The equality is left out of the others, since no invariant reads it.
-    order = mutant.groups + [Group(EQUAL, "", mutant.engine, mutant.depth)]
+    # A group that names what it needs drops the other groups, and the
+    # equality is left out of every other task, since no invariant reads it.
+    order = mutant.groups + [Group(EQUAL, "", mutant.engine, mutant.depth, mutant.needs)]
     tasks = []
     for index, group in enumerate(order):
         edits = []
@@ -352,16 +358,16 @@ def plan(mutant, arguments, includes):
                 continue
             selection = f"t:$check a:src={include_file(other.name)}:* %i"
             edits.append(f"select -assert-min 1 {selection}")
-            if other_index < index:
-                edits.append(f"chformal -assert -assert2assume {selection}")
-            elif other.name == EQUAL:
+            if other.name == EQUAL or group.needs is not None and other.name not in group.needs:
                 edits.append(f"chformal -assert -remove {selection}")
+            elif other_index < index:
+                edits.append(f"chformal -assert -assert2assume {selection}")
             else:
                 edits.append(f"chformal -assert -delay 1 {selection}")
                 edits.append(f"chformal -assert -assert2assume {selection}")
-        depth = group.depth or mutant.depth
+        depth = arguments.bmc or group.depth or mutant.depth
         engine = group.engine or mutant.engine
-        tasks.append((group.name, sby_file("prove", depth, mutant.timeout, engine, includes, edits), depth))
+        tasks.append((group.name, sby_file(mode, depth, mutant.timeout, engine, includes, edits), depth))
     return tasks
 
 
@@ -404,6 +410,9 @@ def main(mutant):
                         help="search for a failing assert within DEPTH steps of reset instead of proving")
     parser.add_argument("--task", action="append", default=[], help="run only this task of a split proof, which then proves nothing")
     parser.add_argument("--jobs", type=int, default=1, help="tasks run at once")
+    parser.add_argument("--timeout", type=int, help="seconds for each task in place of the mutant's own")
     arguments = parser.parse_args()
+    if arguments.timeout:
+        mutant.timeout = arguments.timeout
     proved = prove(mutant, arguments)
     sys.exit(0 if proved else 1)
