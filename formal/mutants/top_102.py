@@ -349,7 +349,7 @@ main(Mutant(
         Group("link_line", LINK_LINE, engine="smtbmc z3", needs=["lookup", "tags", "line_state", "run"]),
         Group("free", FREE, needs=["link", "run", "list_busy", "list_ends", "free_entries", "live_entries"]),
         Group("list_busy", LIST_BUSY, needs=CORE),
-        Group("list_ends", LIST_ENDS, needs=["run", "link", "link_line", "list_busy", "live_entries"]),
+        Group("list_ends", LIST_ENDS, needs=["run", "link", "link_line", "free", "list_busy", "live_entries"]),
         Group("free_entries", FREE_ENTRIES, needs=["link", "link_line", "run", "free", "list_busy", "list_ends", "ranks"]),
         Group("live_entries", LIVE_ENTRIES, needs=["link", "link_line", "run", "free", "list_busy", "list_ends", "ranks"]),
         Group("ranks", RANKS, needs=["link", "free_entries", "live_entries"]),
