@@ -31,14 +31,18 @@ passed: slack failed only on its stale pending row, since removed, as setup
 (+9.8 ps) and hold (+6.2 ps) pass at every corner; electrical is open on one
 50-pin net, and grid and ir stay open as 'tool:' rows; routing, DRC, LVS, clock
 slew, the bench, coverage, gate-level simulation and the mutants pass. The
-production ECO of this database was started in the same session and had not
-finished its route when these figures were written. The top has not been
+production ECO of this database routed clean in 4 h 27 min (eco-prod-1), and
+its final step stopped on the grid analysis, which is now left out; the prod
+has no sign-off yet. The top has not been
 rebuilt on the new bank: its figures marked first pass come from top-route-8
 and top-signoff-3 on the earlier bank. Its spread floorplan has been tried to
 global route only. top-place-13 reached no overflow and setup +0.2 ps after
 repair, with the register block timed on core_clk in the flow and the divided
 clock's flops first in each scan band, but its hold repair stalled at -16.9 ps
-on a scan link into a late gated branch and wrote no database. Its grid and
+on a scan link into a late gated branch and wrote no database. top-place-14
+groups each scan band by clock net, which cut the tree's hold buffers from
+5,972 to 2,459, but its setup repair ended at -14.1 ps and its hold repair was
+stopped by time at -34.8 ps. Its grid and
 clock tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
