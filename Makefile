@@ -77,6 +77,26 @@ bank-route-fix: bank-route
 	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/amo_bank/route_fix.tcl RUN_LOG_NAME_STEM=5_3_route_fix \
 	    ROUTE_FIX_ITERATIONS=$(BANK_ROUTE_FIX_ITERATIONS))
 
+# The repair of transition and capacitance on the routed database (flow/eco/base_route.tcl): nets
+# over the functional limits, on parasitics extracted from the routed wires, get buffers, and the block is
+# routed again over its kept guides; with none over, the database passes unchanged. Its thread count is
+# its own, pinned, so that the other stages keep theirs. The repair aims 10% under the limits, since the
+# route that follows moves every wire (the production ECO's route, eco-prod-1, left 228 pins over its
+# limit where its repair had left 35).
+BANK_ECO_ROUTE_THREADS ?= 12
+BANK_ECO_SLEW_MARGIN ?= 10
+# a net over the limit on its routed wires is split into groups of loads, each behind a buffer
+BANK_ECO_SPLIT_LOADS ?= 12
+BANK_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_SL
+.PHONY: bank-eco-route
+bank-eco-route: bank-route-fix
+	$(call stage,eco-route,$(BANK_STAMPS)/route-fix $(BANK_COMMON) flow/eco/base_route.tcl flow/eco/route.tcl flow/eco/common.tcl,\
+	  $(BANK_ORFS) run NUM_CORES=$(BANK_ECO_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/eco/base_route.tcl \
+	    RUN_LOG_NAME_STEM=5_3_eco_route ECO_BASE_START=5_3_fix.odb ECO_ROUTED=5_3_eco_route.odb \
+	    ECO_BASE_SDC=$(CURDIR)/flow/amo_bank/func.sdc ECO_DRT_ITERATIONS=$(BANK_DRT_ITERATIONS) \
+	    ECO_SLEW_MARGIN=$(BANK_ECO_SLEW_MARGIN) ECO_SPLIT_LOADS=$(BANK_ECO_SPLIT_LOADS) \
+	    ECO_SPLIT_BUFFER=$(BANK_ECO_SPLIT_BUFFER))
+
 # The last repair on the routed database (flow/eco/base.tcl), with parasitics extracted at both corners:
 # cells on failing setup paths swap to a faster Vt of the same footprint, 10 ps past zero for what flat
 # timing loses inside a block, so that the routed wires stay as they are. One session chooses the swaps
@@ -84,11 +104,11 @@ bank-route-fix: bank-route
 # the final step reads.
 BANK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20
 .PHONY: bank-eco
-bank-eco: bank-route-fix
-	$(call stage,eco,$(BANK_STAMPS)/route-fix $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl,\
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_fix.odb ECO_BASE_SDC=$(CURDIR)/flow/amo_bank/func.sdc \
+bank-eco: bank-eco-route
+	$(call stage,eco,$(BANK_STAMPS)/eco-route $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl,\
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_eco_route.odb ECO_BASE_SDC=$(CURDIR)/flow/amo_bank/func.sdc \
 	    $(BANK_ECO_SETTINGS) && \
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_fix.odb \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_eco_route.odb \
 	    ECO_ROUTED=5_route.odb)
 
 # OpenROAD's power-grid analysis marks every rail of this floorplan unconnected once the register

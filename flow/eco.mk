@@ -10,6 +10,10 @@ ECO_SETUP_TNS_PCT ?= 2
 ECO_SETUP_REPAIRS ?= 5
 # the prod data-path limit in ps, as flow/eco/*_func.sdc sets it
 ECO_DATA_SLEW_PS ?= 140
+# the repair's aim below the transition and capacitance limits, in per cent, for what the route moves
+ECO_SLEW_MARGIN ?= 10
+# the setup margin of the Vt swaps after the route, as in the base's last repair (flow/eco/base.tcl)
+ECO_SWAP_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20
 
 # the specification's caps on the ECO
 ECO_CHANGE_PCT ?= 3
@@ -18,8 +22,10 @@ ECO_HOLD_AREA_PCT ?= 8
 
 ECO_SETTINGS = ECO_CHANGE_PCT=$(ECO_CHANGE_PCT) ECO_HOLD_AREA_PCT=$(ECO_HOLD_AREA_PCT) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_DATA_SLEW_PS=$(ECO_DATA_SLEW_PS) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS) ECO_SETUP_TNS_PCT=$(ECO_SETUP_TNS_PCT) ECO_SETUP_REPAIRS=$(ECO_SETUP_REPAIRS)
 ECO_SCRIPTS = flow/eco/eco.tcl flow/eco/common.tcl flow/lib/report.tcl
+ECO_SWAP_SCRIPTS = flow/eco/base.tcl flow/eco/swap.tcl flow/eco/common.tcl
 ECO_REPORTER = flow/eco/report.py flow/eco/figures.tcl flow/eco/cells.tcl
 ECO_REPORT_CAPS = --change-pct $(ECO_CHANGE_PCT) --slvt-pct $(ECO_SLVT_PCT) --hold-area-pct $(ECO_HOLD_AREA_PCT)
 
@@ -64,7 +70,7 @@ ECO_BANK_ORFS = $(BANK_ORFS) WORK_HOME=$(ECO_BANK_WORK) FLOW_VARIANT=prod NUM_CO
 ECO_BANK_INPUTS = $(ECO_BANK_START) $(sort $(ECO_BANK_SPEF_SLOW) $(ECO_BANK_SPEF_FAST)) $(BANK_COMMON) \
   flow/eco/amo_bank_func.sdc $(ECO_SCRIPTS)
 
-.PHONY: eco-bank eco-bank-route eco-bank-final eco-bank-views eco-bank-report eco-check-macros-bank
+.PHONY: eco-bank eco-bank-route eco-bank-swap eco-bank-final eco-bank-views eco-bank-report eco-check-macros-bank
 # The repair and the route of the touched nets run in one session: read from a file in a session of its
 # own, the router took every net's stored guides and routed the whole block over its wires again.
 # The bank's base route peaked at 15.8 GB (bank-route-8), and the ECO's route needs about as much.
@@ -73,12 +79,23 @@ eco-bank-route: $(ECO_BANK_AFTER)
 	  $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
 	    ECO_START=$(ECO_BANK_START) ECO_SPEF_SLOW=$(ECO_BANK_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_BANK_SPEF_FAST) \
 	    ECO_SDC=$(CURDIR)/flow/amo_bank/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/amo_bank_func.sdc \
-	    ECO_DRT_ITERATIONS=$(ECO_BANK_DRT_ITERATIONS))
+	    ECO_DRT_ITERATIONS=$(ECO_BANK_DRT_ITERATIONS) ECO_ROUTED=6_1_route.odb)
+
+# Setup lost in the route and drivers of pins over the prod limit are mended by Vt swaps of the same
+# footprint on the routed database, read with parasitics extracted from it, so that no wire changes
+# (flow/eco/base.tcl chooses them with the base's and the prod's constraints, flow/eco/swap.tcl makes
+# them). eco-prod-1's route lost 24.8 ps of setup at the slow corner that its repair had kept.
+eco-bank-swap: eco-bank-route
+	$(call eco_stage,$(ECO_BANK_STAMPS),bank-swap,$(ECO_BANK_STAMPS)/bank-route $(BANK_COMMON) flow/eco/amo_bank_func.sdc $(ECO_SWAP_SCRIPTS),\
+	  $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=eco_swap_choose ECO_BASE_START=6_1_route.odb \
+	    ECO_BASE_SDC="$(CURDIR)/flow/amo_bank/func.sdc $(CURDIR)/flow/eco/amo_bank_func.sdc" $(ECO_SWAP_SETTINGS) && \
+	  $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_BASE_START=6_1_route.odb \
+	    ECO_ROUTED=6_1_fill.odb)
 
 # the stock final step extracts the prod's parasitics and writes its netlist; the GDS merge follows
 # As in the base's final step, the grid analysis is left out: it stops on this floorplan's grid (PSM-0069).
-eco-bank-final: eco-bank-route
-	$(call eco_stage,$(ECO_BANK_STAMPS),bank-final,$(ECO_BANK_STAMPS)/bank-route $(BANK_COMMON),\
+eco-bank-final: eco-bank-swap
+	$(call eco_stage,$(ECO_BANK_STAMPS),bank-final,$(ECO_BANK_STAMPS)/bank-swap $(BANK_COMMON),\
 	  $(ECO_BANK_ORFS) do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= && $(ECO_BANK_ORFS) do-gds)
 
 # one session a corner, as for the base's views
@@ -132,17 +149,25 @@ ECO_TOP_ORFS = $(TOP_ORFS_FINAL) BANK_LEF=$(ECO_BANK_RESULTS)/amo_bank.lef BANK_
 ECO_TOP_INPUTS = $(ECO_TOP_START) $(sort $(ECO_TOP_SPEF_SLOW) $(ECO_TOP_SPEF_FAST)) $(ECO_TOP_BANK) $(TOP_COMMON) \
   flow/eco/lyttelton_amo_func.sdc $(ECO_SCRIPTS)
 
-.PHONY: eco-top eco-top-route eco-top-final eco-top-views eco-top-report eco-check-macros-top
+.PHONY: eco-top eco-top-route eco-top-swap eco-top-final eco-top-views eco-top-report eco-check-macros-top
 # repair and route in one session, as for the bank
 eco-top-route: eco-bank-views $(ECO_TOP_AFTER)
 	$(call eco_stage,$(ECO_TOP_STAMPS),top-route,$(ECO_TOP_INPUTS) flow/eco/route.tcl,\
 	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
 	    ECO_START=$(ECO_TOP_START) ECO_SPEF_SLOW=$(ECO_TOP_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_TOP_SPEF_FAST) \
 	    ECO_SDC=$(CURDIR)/flow/lyttelton_amo/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/lyttelton_amo_func.sdc \
-	    ECO_DRT_ITERATIONS=$(ECO_TOP_DRT_ITERATIONS))
+	    ECO_DRT_ITERATIONS=$(ECO_TOP_DRT_ITERATIONS) ECO_ROUTED=6_1_route.odb)
 
-eco-top-final: eco-top-route
-	$(call eco_stage,$(ECO_TOP_STAMPS),top-final,$(ECO_TOP_STAMPS)/top-route $(ECO_TOP_BANK) $(TOP_COMMON),\
+# Vt swaps on the routed database, as for the bank
+eco-top-swap: eco-top-route
+	$(call eco_stage,$(ECO_TOP_STAMPS),top-swap,$(ECO_TOP_STAMPS)/top-route $(ECO_TOP_BANK) $(TOP_COMMON) flow/eco/lyttelton_amo_func.sdc $(ECO_SWAP_SCRIPTS),\
+	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=eco_swap_choose ECO_BASE_START=6_1_route.odb \
+	    ECO_BASE_SDC="$(CURDIR)/flow/lyttelton_amo/func.sdc $(CURDIR)/flow/eco/lyttelton_amo_func.sdc" $(ECO_SWAP_SETTINGS) && \
+	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=eco_swap ECO_BASE_START=6_1_route.odb \
+	    ECO_ROUTED=6_1_fill.odb)
+
+eco-top-final: eco-top-swap
+	$(call eco_stage,$(ECO_TOP_STAMPS),top-final,$(ECO_TOP_STAMPS)/top-swap $(ECO_TOP_BANK) $(TOP_COMMON),\
 	  $(ECO_TOP_ORFS) do-6_report && $(ECO_TOP_ORFS) do-gds)
 
 eco-top-views: eco-top-final

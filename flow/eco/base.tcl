@@ -30,7 +30,10 @@ foreach corner $::env(CORNERS) {
 # setup in the functional mode, as sign-off judges it at 1 GHz
 set ::clock_tree_built 1
 set ::env(FLOW_SCAN_FREE) 0
-log_cmd read_sdc $::env(ECO_BASE_SDC)
+# the functional SDC, and for the production stepping its margins after it
+foreach sdc $::env(ECO_BASE_SDC) {
+  log_cmd read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 eco_snapshot
@@ -88,12 +91,14 @@ while {$round < $::env(ECO_SETUP_ROUNDS)} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
     }
   }
+  # the database's instance is taken from the timer's, since a name with escaped brackets is not found
+  # by findInst
   set swapped 0
-  foreach name [dict keys $drivers] {
-    set inst [[ord::get_db_block] findInst $name]
+  dict for {name inst} $drivers {
     set master [$inst getMaster]
     set fast [fastest_flavor $master]
     if {[$inst isDoNotTouch] || [$master isSequential] || $fast eq "NULL" || $fast eq $master} {

@@ -40,9 +40,12 @@ set frozen [eco_freeze_clock]
 # repair_design reads no clock's data-path limit, so the prod limit is put on the whole design while it
 # runs; the clock nets are dont_touch. The SDC written above keeps the prod constraints as they are.
 set_max_transition $::env(ECO_DATA_SLEW_PS) [current_design]
+# The routed parasitics stand for the nets that exist, and a new buffer's nets are estimated without wires
+# (EST-0027); the route that follows moves every wire. Repaired to the limit, eco-prod-1's 1,559 pins
+# over fell to 35 and came back to 228 once routed, so the repair aims below the limit.
 remove_fillers
 log_cmd global_route -start_incremental
-log_cmd repair_design -slew_margin 0 -cap_margin 0 -verbose
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 corner_figures design
 
 # setup recovery
@@ -69,7 +72,7 @@ while {[setup_lost] && [changes] < $budget && $round < $::env(ECO_SETUP_ROUNDS)}
 corner_figures setup
 
 # upsizing loads the nets before the resized cells, so transition is repaired once more
-log_cmd repair_design -slew_margin 0 -cap_margin 0 -verbose
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 set used [changes]
 corner_figures slew
 
