@@ -753,6 +753,21 @@ detailed router, given a routed database, routes the whole block again, and a
 route of the touched nets alone stops on pins without an access point
 (eco-route-probe-1).
 
+Transition and capacitance are mended before the last repair, on the routed
+database with extracted parasitics (``make bank-eco-route``). Placement's
+repair left ``place6306`` driving 50 loads, whose routed net reached 228 ps at
+the slow corner where the global-route estimate stayed under 200 ps, so no
+repair at global route saw it (bank-route-14). A buffer does not mend such a
+net on its own: ``repair_design`` moved 15 of the 50 loads behind new buffers,
+and the timer, which still reads the routed wire of all 50 for the 35 left,
+counted them over the limit as before. A net over a limit on its routed wires
+with more than 12 loads is therefore split first, its loads bisected by place
+into groups of at most 12, each group behind a ``BUFx4f`` at its centre. The
+rest is repaired 10% inside the limits, since the route that follows moves every
+wire, and the block is routed again over its kept guides (4 h 27 min at 8
+threads for the production ECO's route, eco-prod-1). With no pin over a limit,
+the database passes unchanged and nothing is routed.
+
 Die and spine
 ~~~~~~~~~~~~~
 

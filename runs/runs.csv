@@ -111,3 +111,4 @@ bank-signoff-9,2026-12-23,amo_bank,sign-off (whole; --record),0.0098,0,0.0062,,0
 top-place-14,2026-12-23,lyttelton_amo,global route (trial),-0.0141,,-0.0348,0,,9770.3,68369,70.0,374edf5,top-place-13 again with each scan band grouped by clock net (362 links between clock nets against 3529 by location on the same placement); tree hold -53 ps with 2459 buffers (5972 before); first global route with no overflow; setup repair to -14.1 ps; hold repair at -34.8 ps (TNS -15.45 ns) after 220 rounds and 856 buffers on functional fill_data endpoints and still gaining when stopped at the time limit; no database written; area and cells from the tree step
 eco-prod-1,2026-12-23,amo_bank,prod ECO (repair; route; final step resumed at 78bb836),-0.0248,-0.3036,0.0002,,0,5975.3,38089,,2b5d619,make eco-bank ECO_THREADS=8 on bank-eco-1: repair 177 changes (0.47% of 37925) on 317 nets; full route over the kept guides clean after 14 rounds in 4 h 27 min (peak 18.5 GB); first final step stopped on PSM-0069 and was resumed with the grid analysis left out; ECO report fails 8 of 28 items: setup -24.8 ps slow and 228/52/75 data pins over 140 ps (slow/typ/fast) after the route; hold met at 10 ps; SLVT 14.11%; hold buffers 3.97%
 prod-signoff-1,2026-12-23,amo_bank,prod sign-off (whole; --record),-0.0248,-0.3036,0.0002,,0,5975.3,38089,,78bb836,SIGNOFF FAIL amo_bank-prod on eco-prod-1: 26 passed (frozen, change share 0.47%, macros, lvs, routing, drc, equiv, clocks, bench); failed slack (setup -24.8 ps slow, 38 endpoints), electrical (228/52/75 pins over 140 ps, worst macro_delay_38259/Y 164.1 ps slow, _37664_/B 171.5 ps fast), grid and ir (tool rows); 5400 s at -j 3
+top-grt-15,2026-12-23,lyttelton_amo,global route (top-place-14 continued; 4 threads),-0.047,-0.18,0.002,0,,10453.6,75527,70.4,d318cb8,the global-route stage of top-place-14 run to its end from the tree database: no overflow; slew repair 2337 buffers in 1622 nets (2718 s); setup repair to -14.1 ps; hold repair 1242 buffers on 1867 endpoints in 7698 s to +2.4 ps (margin 10 not reached); setup then -47 ps; first written global-route database of the spread floorplan
