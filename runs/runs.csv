@@ -112,3 +112,6 @@ top-place-14,2026-12-23,lyttelton_amo,global route (trial),-0.0141,,-0.0348,0,,9
 eco-prod-1,2026-12-23,amo_bank,prod ECO (repair; route; final step resumed at 78bb836),-0.0248,-0.3036,0.0002,,0,5975.3,38089,,2b5d619,make eco-bank ECO_THREADS=8 on bank-eco-1: repair 177 changes (0.47% of 37925) on 317 nets; full route over the kept guides clean after 14 rounds in 4 h 27 min (peak 18.5 GB); first final step stopped on PSM-0069 and was resumed with the grid analysis left out; ECO report fails 8 of 28 items: setup -24.8 ps slow and 228/52/75 data pins over 140 ps (slow/typ/fast) after the route; hold met at 10 ps; SLVT 14.11%; hold buffers 3.97%
 prod-signoff-1,2026-12-23,amo_bank,prod sign-off (whole; --record),-0.0248,-0.3036,0.0002,,0,5975.3,38089,,78bb836,SIGNOFF FAIL amo_bank-prod on eco-prod-1: 26 passed (frozen, change share 0.47%, macros, lvs, routing, drc, equiv, clocks, bench); failed slack (setup -24.8 ps slow, 38 endpoints), electrical (228/52/75 pins over 140 ps, worst macro_delay_38259/Y 164.1 ps slow, _37664_/B 171.5 ps fast), grid and ir (tool rows); 5400 s at -j 3
 top-grt-15,2026-12-23,lyttelton_amo,global route (top-place-14 continued; 4 threads),-0.047,-0.18,0.002,0,,10453.6,75527,70.4,d318cb8,the global-route stage of top-place-14 run to its end from the tree database: no overflow; slew repair 2337 buffers in 1622 nets (2718 s); setup repair to -14.1 ps; hold repair 1242 buffers on 1867 endpoints in 7698 s to +2.4 ps (margin 10 not reached); setup then -47 ps; first written global-route database of the spread floorplan
+mutants-5,2026-12-23,lyttelton_amo,formal (top 102; five tasks),,,,,,,,,297608c,top 102 tasks free list_ends free_entries live_entries ranks with yices at --timeout 3000 --jobs 2: all TIMEOUT; NOT PROVED; 9011 s
+bank-eco-2,2026-12-23,amo_bank,electrical repair and route on routed database; last repair,0.0106,0,0.0055,0,0,5956.7,37943,52.0,297608c,make bank-eco-route (12 threads) on bank-route-14: net6305 (50 loads) and net6313 (80) split into 6 and 8 groups behind BUFx4f SLVT; 4 more buffers; 18 changes; full route over kept guides clean after 10 rounds (20849 4597 3772 410 67 26 19 14 14 0) in 12033 s, peak 31.5 GB; last repair -35.2 ps to +10.0 ps with 300 Vt swaps; skew 61.1/47.4 ps; SLVT 14.1%; hold buffers 3.98%; scan shift passes (metrics-r16)
+bank-signoff-10,2026-12-23,amo_bank,sign-off (whole; --record),0.0106,0,0.0055,,0,5956.7,37943,,297608c,SIGNOFF FAIL on bank-eco-2: 25 passed; electrical failed only on its stale pending row (no pin over 200 ps at any corner; row removed); open grid and ir (tool rows, the same 2000 pins cut off with signoff 1.6d); setup +10.6 ps slow, hold +5.5 ps fast; power 54.7 mW; about 45 min at -j 12

@@ -12,9 +12,9 @@ The design is built in the ASAP7 PDK at 1.0 GHz as one top level
 with 40 register-file macros in all. The specification, the interface, the
 design review and the model checking are in `doc/` (reStructuredText).
 
-![amo_bank routed](runs/bank-route-14.png)
+![amo_bank routed](runs/bank-eco-2.png)
 
-The bank as routed in run bank-route-14, its M4 wires shown: the five register files stand in two columns against the west
+The bank as routed again in run bank-eco-2, its M4 wires shown: the five register files stand in two columns against the west
 and east edges, pin edges inward, and every signal pin is on the south edge.
 The top places the eight banks in two rows about a 90 um spine that holds its
 own logic; the other pictures are in `runs/`.
@@ -25,15 +25,19 @@ Figures are from the runs named, at the commit given in `runs/runs.csv` and
 `runs/signoff.csv`; the register files have typical-only Liberty, so every
 timing figure that includes them is an estimate. Nothing is signed off. The
 bank's latest routed build is bank-route-14 (a clean build of commit 64eafa0),
-with its last repair run again at commit 2b5d619 on port budgets taken from the
-routed tree (bank-eco-1). bank-signoff-9 judged it SIGNOFF FAIL with 24 checks
-passed: slack failed only on its stale pending row, since removed, as setup
-(+9.8 ps) and hold (+6.2 ps) pass at every corner; electrical is open on one
-50-pin net, and grid and ir stay open as 'tool:' rows; routing, DRC, LVS, clock
-slew, the bench, coverage, gate-level simulation and the mutants pass. The
-production ECO of this database routed clean in 4 h 27 min (eco-prod-1), and
-its final step stopped on the grid analysis, which is now left out; the prod
-has no sign-off yet. The top has not been
+repaired on its routed database at commit 297608c: the nets over the slew limit
+split into load groups behind buffers and the block routed again, then the last
+repair's Vt swaps (bank-eco-2). bank-signoff-10 judged it: setup (+10.6 ps),
+hold (+5.5 ps) and electrical pass at every corner, electrical failing only on
+its stale pending row, since removed; grid and ir stay open as 'tool:' rows
+(OpenROAD's grid check marks the rails unconnected on this floorplan); routing,
+DRC, LVS, clocks, the bench, coverage, gate-level simulation and the mutants
+pass (25 checks). The
+production ECO was run on the previous database (bank-eco-1) and signed off as
+prod-signoff-1: SIGNOFF FAIL on setup (-24.8 ps) and 228 data pins over
+140 ps, which its route of the whole block moved after the repair
+(eco-prod-1); its scripts now end with Vt swaps on the routed prod, and it has
+not been run on bank-eco-2. The top has not been
 rebuilt on the new bank: its figures marked first pass come from top-route-8
 and top-signoff-3 on the earlier bank. Its spread floorplan has been tried to
 global route only. top-place-13 reached no overflow and setup +0.2 ps after
@@ -42,26 +46,29 @@ clock's flops first in each scan band, but its hold repair stalled at -16.9 ps
 on a scan link into a late gated branch and wrote no database. top-place-14
 groups each scan band by clock net, which cut the tree's hold buffers from
 5,972 to 2,459, but its setup repair ended at -14.1 ps and its hold repair was
-stopped by time at -34.8 ps. Its grid and
+stopped by time at -34.8 ps. Run to its end from the same tree
+(top-grt-15), the global-route stage met hold at +2.4 ps with 1,242 buffers and
+left no overflow, with setup at -47 ps: the spread floorplan's first
+global-route database, not yet routed in detail. Its grid and
 clock tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +9.8 ps (passes); bank-route-14 before its last repair read the routed tree missed by 6.8 ps | bank-signoff-9, bank-eco-1 |
-| hold, bank | met at every corner | passes at every corner, worst +6.2 ps at the fast corner | bank-signoff-9 |
-| routing, bank | no violation | none after nine rounds, sign-off routing passes | bank-route-14, bank-signoff-9 |
-| DRC and LVS, bank | clean | both pass | bank-signoff-9 |
-| slew, bank | 200 ps | 29, 47 and 66 pins over at the slow, typical and fast corners, worst 228, 232 and 246 ps, all loads of one 50-pin net (open) | bank-signoff-9 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +10.6 ps (passes) | bank-signoff-10, bank-eco-2 |
+| hold, bank | met at every corner | passes at every corner, worst +5.5 ps at the fast corner | bank-signoff-10 |
+| routing, bank | no violation | none after ten rounds of the electrical repair's route, sign-off routing passes | bank-eco-2, bank-signoff-10 |
+| DRC and LVS, bank | clean | both pass | bank-signoff-10 |
+| slew, bank | 200 ps | no pin over at any corner (passes); bank-eco-1 had 29, 47 and 66 pins over on one 50-pin net, now split behind six buffers | bank-signoff-10, bank-signoff-9 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
-| bank skew | at most 80 ps | 61.8 ps slow, 47.8 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r15 |
-| hold-buffer area | under 8% of cell area | bank 3.98%; top 5.93% (first pass) | metrics-r15, top-route-8 |
-| bank utilization | 52% | 52.0% (standard cells over the core less macros and halos) | metrics-r15 |
-| SLVT share | at most 25% of cells | bank 14.1%, top 4.1% (first pass) | metrics-r15, top-route-8 |
-| bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells); 37,925 routed in bank-route-14 | bank-route-10, bank-route-14 |
-| bank power | none | 54.7 mW on the sign-off workload | bank-signoff-9 |
+| bank skew | at most 80 ps | 61.1 ps slow, 47.4 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r16 |
+| hold-buffer area | under 8% of cell area | bank 3.98%; top 5.93% (first pass) | metrics-r16, top-route-8 |
+| bank utilization | 52% | 52.0% (standard cells over the core less macros and halos) | metrics-r16 |
+| SLVT share | at most 25% of cells | bank 14.1%, top 4.1% (first pass) | metrics-r16, top-route-8 |
+| bank cells | 26,000 planned | 31,193 at synthesis, 32,258 placed, 38,299 routed (logic cells); 37,943 routed in bank-eco-2 | bank-route-10, bank-eco-2 |
+| bank power | none | 54.7 mW on the sign-off workload | bank-signoff-10 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
 | hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open) | top-signoff-3 |
 | routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); with the 90 um spine global route left none (trial); with the new grid and tree, 43 gcells were left only with half the M6 straps removed (probes) | top-route-8, top-fp-1, top-grt-probe-1 |
@@ -163,12 +170,15 @@ Open:
   trial was stopped at global route. Its figures above are the first pass's.
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
-- Top mutant 102 is neither killed nor proved (runs/mutants-3.rst).
-- The production ECO: its size on bank-route-10 is about 123 changes against
-  1,149 (runs/eco-size-2.rst). Its repair now routes the whole block again
-  from its guides, since the detailed router routes every net of a routed
-  database over its wires again; it has not been run on a closed base, and
-  no prod sign-off, hand-off or release run has been made.
+- Top mutant 102 is neither killed nor proved: five of its seventeen split proof tasks stay undecided after 50 minutes each with Yices (runs/mutants-3.rst, runs/mutants-4.rst, runs/mutants-5.rst).
+- The production ECO: run once, on bank-eco-1 (eco-prod-1), and judged by
+  prod-signoff-1: SIGNOFF FAIL on setup (-24.8 ps at the slow corner), 228,
+  52 and 75 data pins over 140 ps, and the grid and ir 'tool:' rows. Its route
+  of the whole block moved the wires after its repair; four of the nets are the
+  register files' clock-balance buffers, which the prod's frozen clock tree
+  keeps. The scripts now repair 10% inside the limits and end with Vt swaps
+  on the routed prod, and have not been run on bank-eco-2. No hand-off or
+  release run has been made.
 
 ## Required tools
 
