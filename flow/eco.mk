@@ -1,7 +1,10 @@
 # The production stepping (specification, section Targets) is an ECO on each level's routed base
 # database: 10 ps of hold uncertainty and 140 ps on data nets, with the clock tree and macros frozen.
 # Each level's prod is a FLOW_VARIANT of its own beside the base, and the base stays as it is.
-ECO_THREADS ?= 3
+# Pinned, since the router's result follows it. The ECO routes the whole block where swaps alone do not
+# meet the prod limits; at 3 threads that route was stopped in its first round (eco-prod-2), and the
+# base's route of the same block takes about 1 h 50 min at 12 (bank-route-15).
+ECO_THREADS ?= 12
 ECO_HOLD_MARGIN ?= 0
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # setup recovery after the slew repair: rounds on the worst 2% of failing endpoints, five repairs each

@@ -22,29 +22,34 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on global-route parasitics. Slew is repaired 20% inside the limit, since after a repair to
-# the limit on this estimate the extracted slews of bank-route-9 reached 232 ps against 200.
-set ::env(SLEW_MARGIN) 20
+# Repair on global-route parasitics. Slew is repaired 45% inside the limit, to 110 ps. After a repair to
+# the limit on this estimate the extracted slews of bank-route-9 reached 232 ps against 200, and after a
+# repair to 160 ps bank-route-15's routed database held 874 pins over the production stepping's 140 ps,
+# which its ECO could not mend without buffers and a second route of the whole block (eco-prod-2). On
+# those pins the extracted slew was 1.16 times this estimate at the median and 1.43 at the 90th
+# percentile, and 109 of them read 110 ps or less here (grt-trial-1). Aims of 160, 120, 110 and 100 ps
+# on bank-route-15's tree database ended this stage at +13, +13, +16 and under +5 ps of setup, with
+# 38,220, 38,740, 39,260 and more cells (grt-trial-1).
+set ::env(SLEW_MARGIN) 45
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-# A data net of more than 12 loads with a pin over 140 ps on this estimate (70% of the limit, and the
-# production stepping's limit) is split into load groups of at most 12, each behind a buffer at its
-# centre (flow/lib/split.tcl), before the detailed route lays its wires. On bank-route-14 one buffer of
+# A data net of more than 12 loads with a pin over 110 ps on this estimate (the repair's aim above) is
+# split into load groups of at most 12, each behind a buffer at its centre (flow/lib/split.tcl), before the detailed route lays its wires. On bank-route-14 one buffer of
 # placement's repair drove 50 pins and another net 80; their routed wires reached 228 ps against 200
 # where this estimate had them inside the limit, and the repair on the routed database then needed a
 # second route of the whole block (bank-eco-2, 3 h 20 min). The split comes before the setup repair,
 # so that the repair times the new buffers, and again after it, for a buffer that it removed.
 proc split_slow_nets {label} {
   global_route -start_incremental
-  set count [split_nets [slow_nets 140 200] 12 BUFx4f_ASAP7_75t_SL grt_${label}]
+  set count [split_nets [slow_nets 110 200] 12 BUFx4f_ASAP7_75t_SL grt_${label}]
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  utl::info FLW 944 "$label: $count nets of more than 12 loads over 140 ps split into load groups"
+  utl::info FLW 944 "$label: $count nets of more than 12 loads over 110 ps split into load groups"
 }
 split_slow_nets split
 
@@ -52,6 +57,17 @@ split_slow_nets split
 # parasitics (-8 ps here, -28 ps at sign-off); the rounds are bounded, since on bank-fp-2 setup
 # repair stalled at -46 ps on one clock-gate enable for over a thousand rounds.
 set ::env(SETUP_SLACK_MARGIN) 30
+repair_timing_helper -setup -max_iterations 300
+# A data net of more than 16 loads on a setup path with less than the 30 ps margin is split into load
+# groups of at most 12 as well, and setup is repaired again (flow/lib/split.tcl). On bank-route-15 the
+# worst path at sign-off (+1.9 ps) took its largest stage, 101 ps, from one buffer of 39 loads whose slew
+# stayed inside every limit, and every cell of the path was already of the fastest Vt.
+global_route -start_incremental
+set count [split_nets [critical_fanout_nets 16 30] 12 BUFx4f_ASAP7_75t_SL grt_crit]
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+utl::info FLW 945 "$count nets of more than 16 loads on setup paths under 30 ps split into load groups"
 repair_timing_helper -setup -max_iterations 300
 # Setup repair loads the nets that repair_design had mended: on bank-route-10 it swapped 2,494 cells to
 # a faster Vt, whose inputs are larger (most at the fast corner), and cloned 31, and three nets of

@@ -96,3 +96,29 @@ proc split_nets {nets max buffer prefix} {
   }
   return $count
 }
+
+# The data nets of more than LOADS loads that drive a pin of a setup path with less than MARGIN (the timer's unit, ps here) of
+# slack, as a dict of timer nets by name. Cause: on bank-route-15 the worst path at sign-off ran from
+# elem_set[0] to a tag copy through one buffer of 39 loads (101 ps, the largest stage), which setup
+# repair had left whole, since its slew (52 ps) stayed far inside the limit.
+proc critical_fanout_nets {loads margin} {
+  set nets [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      set name [get_full_name $net]
+      if {![dict exists $nets $name] \
+        && [llength [get_pins -of_objects $net -filter "direction==input"]] > $loads} {
+        dict set nets $name $net
+      }
+    }
+  }
+  return $nets
+}
