@@ -736,9 +736,15 @@ repair does not buffer a net that ends at an output port, and a buffer at the
 chain's last register drove up to 130 um of wire (315 ps at ``scan_out[5]``
 on bank-route-9).
 
-Global route repairs slew 20% inside the limit and setup 30 ps past zero on
-its own parasitics, since bank-route-9 lost 20 ps of setup and up to 16% of
-slew from that estimate to the extracted parasitics. Slew is repaired once
+Global route repairs slew 45% inside the limit, to 110 ps, and setup 30 ps
+past zero on its own parasitics, since bank-route-9 lost 20 ps of setup from
+that estimate to the extracted parasitics, and the extracted slew of the pins
+over the production stepping's 140 ps on bank-route-15 was 1.16 times the
+estimate at the median and 1.43 at the 90th percentile (grt-trial-1). With the
+earlier aim of 160 ps, bank-route-15's routed database held 874 such pins,
+which the prod ECO's Vt swaps alone could not mend (eco-prod-2); of those pins,
+109 read 110 ps or less on the estimate. An aim of 100 ps cost 12 ps of setup
+and 700 more cells than 110 ps at global route (grt-trial-1). Slew is repaired once
 more after the setup repair, whose swaps to a faster Vt load the nets before
 them (most at the fast corner, whose input capacitances are larger); on
 bank-route-10 three nets of ``elem_set``'s fan-out ended over the limit for
@@ -766,13 +772,25 @@ stayed under 200 ps (bank-route-14). A buffer does not mend such a net on its
 own: on the routed database ``repair_design`` moved 15 of the 50 loads behind
 new buffers, and the timer, which still reads the routed wire of all 50 for
 the 35 left, counted them over the limit as before. So a data net of more than
-12 loads with a pin over 140 ps on the global-route estimate (70% of the
-limit, and the production stepping's limit) has its loads bisected by place
+12 loads with a pin over 110 ps on the global-route estimate (the slew
+repair's aim) has its loads bisected by place
 into groups of at most 12, each group behind a ``BUFx4f`` at its centre
 (``flow/lib/split.tcl``). The split comes before the setup repair, so that the
 repair times the new buffers, and again after it for a buffer that the repair
-removed; on the build of commit 1774ec4 it split 24 nets, among them
-``place6306``'s and an 80-load net, and the second pass found none.
+removed; on the build of commit 1774ec4, at 140 ps, it split 24 nets, among
+them ``place6306``'s and an 80-load net, and the second pass found none.
+
+Nets of many loads on the slowest paths are split too, whatever their slew.
+On bank-route-15 sign-off's worst setup path (+1.9 ps, bank-signoff-12) took
+its largest stage, 101 ps, from a ``BUFx8`` of 39 loads in ``elem_set``'s
+fan-out to the tag copies, with a slew of 52 ps and every cell of the path
+already of the fastest Vt, so neither the slew repair, nor the split of slow
+nets, nor the last repair's Vt swaps could mend it. After the first setup
+repair, each data net of more than 16 loads on a setup path with less than
+the repair's 30 ps margin is split into groups of at most 12 in the same way,
+and setup is repaired again. On bank-route-15's tree database that took the
+stage's end from -12 ps to +16 ps of setup with the 110 ps slew aim
+(grt-trial-1).
 
 The repair of transition and capacitance on the routed database
 (``make bank-eco-route``) stays behind it for what the routed wires still
