@@ -171,13 +171,23 @@ ECO_TOP_INPUTS = $(ECO_TOP_START) $(sort $(ECO_TOP_SPEF_SLOW) $(ECO_TOP_SPEF_FAS
   flow/eco/lyttelton_amo_func.sdc $(ECO_SCRIPTS)
 
 .PHONY: eco-top eco-top-route eco-top-swap eco-top-final eco-top-views eco-top-report eco-check-macros-top
-# repair and route in one session, as for the bank
+# As for the bank, Vt swaps alone are tried first on a copy of the base's routed database, and the
+# repair with buffers and the route of the whole top, in one session, follow only where their verdict
+# is not clean.
 eco-top-route: eco-bank-views $(ECO_TOP_AFTER)
-	$(call eco_stage,$(ECO_TOP_STAMPS),top-route,$(ECO_TOP_INPUTS) flow/eco/route.tcl,\
-	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
-	    ECO_START=$(ECO_TOP_START) ECO_SPEF_SLOW=$(ECO_TOP_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_TOP_SPEF_FAST) \
-	    ECO_SDC=$(CURDIR)/flow/lyttelton_amo/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/lyttelton_amo_func.sdc \
-	    ECO_DRT_ITERATIONS=$(ECO_TOP_DRT_ITERATIONS) ECO_ROUTED=6_1_route.odb)
+	$(call eco_stage,$(ECO_TOP_STAMPS),top-route,$(ECO_TOP_INPUTS) flow/eco/route.tcl $(ECO_SWAP_SCRIPTS),\
+	  mkdir -p $(ECO_TOP_RESULTS) && cp $(ECO_TOP_START) $(ECO_TOP_RESULTS)/6_0_base.odb && \
+	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=eco_try ECO_BASE_START=6_0_base.odb \
+	    ECO_BASE_SDC="$(CURDIR)/flow/lyttelton_amo/func.sdc $(CURDIR)/flow/eco/lyttelton_amo_func.sdc" $(ECO_TRY_SETTINGS) && \
+	  if grep -qx clean $(ECO_TOP_RESULTS)/eco_try.verdict; then \
+	    $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=eco_try_swap \
+	      ECO_BASE_START=6_0_base.odb ECO_ROUTED=6_1_route.odb; \
+	  else \
+	    $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
+	      ECO_START=$(ECO_TOP_START) ECO_SPEF_SLOW=$(ECO_TOP_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_TOP_SPEF_FAST) \
+	      ECO_SDC=$(CURDIR)/flow/lyttelton_amo/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/lyttelton_amo_func.sdc \
+	      ECO_DRT_ITERATIONS=$(ECO_TOP_DRT_ITERATIONS) ECO_ROUTED=6_1_route.odb; \
+	  fi)
 
 # Vt swaps on the routed database, as for the bank
 eco-top-swap: eco-top-route
