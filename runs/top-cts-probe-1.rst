@@ -1,0 +1,86 @@
+top-cts-probe-1: where the top's hold misses come from at the tree step
+=======================================================================
+
+The top's global-route stage spent 2 h 8 min of top-grt-15 on hold repair
+(1,242 buffers on 1,867 endpoints). This probe read the misses at the tree
+step, before that repair, to find their cause.
+
+What was run
+------------
+
+At commit e17de1f: ``make top-place TOP_THREADS=4`` (synthesis, floorplan
+and placement of the top on the placed bank's views of the bank build then in
+progress; placement ended at +1 ps of setup, 63,410 cells), then the tree step
+of the top's flow (``do-cts`` with the stage's own settings at 4 threads) on
+copies of bank-route-15's final views. The tree step ran its hold repair as
+usual; a probe session then read the tree database with placement parasitics,
+the clock wires estimated on M5 as the tree step does.
+
+::
+
+    [INFO FLW-0979] bank latency 288.7 ps slow, 178.8 ps fast in its views
+    [INFO FLW-0981] rounded at the taps: 464 delay buffers, taps slow -9.6 to +14.2 ps of 591.1 ps, fast -14.4 to +6.0 ps of 376.9 ps
+    [INFO RSZ-0046] Found 1542 endpoints with hold violations.
+        final |       0 |    2499 |            0 |    +0.2% | -65.340 | -12977.842 | u_ingress.window_tag[19]$_DFF_P_/SI
+    figures cts: cells 68367 flops 8718 cell_area_um2 9749.3 ... wns_ns 0.000 tns_ns 0.00 hold_wns_ns -0.065
+
+The probe's hold misses after that repair, grouped by module and pin (555 in
+all, worst -65.3 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst (ps)
+     - worst start
+   * - ``u_ingress`` D pins
+     - 500
+     - -30.0
+     - ``in_data[29]``
+   * - ``u_fill_stage`` D pins
+     - 16
+     - -5.5
+     - ``u_fill_stage.g_entry[0].data[0]``
+   * - ``u_ingress`` SI pins
+     - 13
+     - -65.3
+     - ``scan_in[12]``
+   * - ``u_tracker.g_slot[*]`` SI pins
+     - 12
+     - -12.1
+     - ``u_tracker.finish_pick[9]``
+   * - ``u_mem_arbiter.g_slot[*]`` SI pins
+     - 10
+     - -12.4
+     - ``u_fill_stage.g_entry[0].data[455]``
+   * - other SI pins
+     - 4
+     - -10.4
+     - ``u_dispatch.entry_request[122]``
+
+Cause
+-----
+
+The ingress registers are clocked late against the arrival that the port
+budgets count from. At the fast corner the input delay's reference register
+(``u_mem_arbiter.data_high[111]``, the register nearest the mean arrival)
+is clocked at 346.6 ps and ``u_ingress.window_tag[1]`` and
+``u_ingress.window_tag[19]`` at 400.6 and 401.1 ps, 54 ps later. With the
+budgets' minimum input delay of 0, a path from ``in_data`` or ``scan_in``
+must then take that long before the register's hold time, and 500 of the
+ingress flit's registers miss by up to 30 ps. Sign-off's clocks check holds
+registers on port paths within 30 ps of the mean arrival (ASAP7), so the same
+lateness would also fail that check. The taps are balanced to the bank pins
+plus the bank's own latency (376.9 ps fast), not to the mean that the ports
+count from, and the mean lies about 30 ps below that target.
+
+Not done
+--------
+
+* No change was made to the top's tree: the fix at the cause, balancing the
+  port registers' taps to the mean arrival (or the mean to the taps' target),
+  was not written or tried.
+* The arrival distribution over all of the top's registers was not read; the
+  figures above are for the named paths only.
+* Global route of this tree database was not run.
