@@ -123,4 +123,4 @@ metrics-r17,2026-12-24,amo_bank,own metrics on bank-route-15,,,,,,,,52.1,2741f39
 eco-prod-2,2026-12-24,amo_bank,prod ECO route stage (swaps tried first; stopped at its route),,,,,,,38039,,2741f39,swaps alone: 857 to 480 data pins over 140 ps with 59 driver swaps; setup +1.8 ps hold +1.3 ps at 10 ps uncertainty; verdict not clean; repair with buffers: 47 nets split; 383 buffers; 3 hold buffers; 611 changes (1.61%); 942 nets to route; route stopped in its first round at 3 threads
 mutants-6,2026-12-24,lyttelton_amo,formal (top 102; five tasks; z3 and pdr),,,,,,,,,1774ec4,free list_ends free_entries live_entries ranks: smtbmc z3 at 3000 s all TIMEOUT; abc pdr at 2400 s free and list_ends TIMEOUT then stopped; NOT PROVED
 grt-trial-1,2026-12-24,amo_bank,global route (trials on bank-route-15 tree database),0.016,0.00,0.012,0,,6147.7,39260,,a8a966f,four copies of the global-route stage with a split of nets of more than 16 loads on setup paths under 30 ps and slew aims of 160/120/110/100 ps: setup +13/+13/+16/+4 ps and 38220/38740/39260/39949 cells; figures of t3 (110 ps) whose settings the stage takes; routed slews over 140 ps on bank-route-15 were 1.16 times the estimate at the median (runs/grt-trial-1.rst)
-top-cts-probe-1,2026-12-24,lyttelton_amo,tree step (probe; bank-route-15 views),0.000,0.00,-0.065,,,9749.3,68367,70.0,e17de1f,top placed at 4 threads and its tree step on bank-route-15 final views: 2499 hold buffers left -65.3 ps; 555 misses of which 500 are u_ingress D pins from in_data (worst -30 ps); the ingress registers are clocked 54 ps after the port budgets reference register at the fast corner (runs/top-cts-probe-1.rst)
+top-cts-probe-1,2026-12-24,lyttelton_amo,tree step (probe; bank-route-15 views),0.000,0.00,-0.065,,,9749.3,68367,70.0,e17de1f,top placed at 4 threads and its tree step on bank-route-15 final views: 2499 hold buffers left -65.3 ps; 555 misses of which 500 are u_ingress D pins from in_data (worst -30 ps); the registers lie within 16 ps of the mean arrival; the 5% derates on the clock paths that the port budgets reference register and the port registers do not share put their hold launch and capture 54 ps apart at the fast corner (runs/top-cts-probe-1.rst)

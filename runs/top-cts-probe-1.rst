@@ -62,25 +62,34 @@ all, worst -65.3 ps):
 Cause
 -----
 
-The ingress registers are clocked late against the arrival that the port
-budgets count from. At the fast corner the input delay's reference register
-(``u_mem_arbiter.data_high[111]``, the register nearest the mean arrival)
-is clocked at 346.6 ps and ``u_ingress.window_tag[1]`` and
-``u_ingress.window_tag[19]`` at 400.6 and 401.1 ps, 54 ps later. With the
-budgets' minimum input delay of 0, a path from ``in_data`` or ``scan_in``
-must then take that long before the register's hold time, and 500 of the
-ingress flit's registers miss by up to 30 ps. Sign-off's clocks check holds
-registers on port paths within 30 ps of the mean arrival (ASAP7), so the same
-lateness would also fail that check. The taps are balanced to the bank pins
-plus the bank's own latency (376.9 ps fast), not to the mean that the ports
-count from, and the mean lies about 30 ps below that target.
+The ingress registers are not clocked late: a second probe read every
+register's clock arrival (midway between early and late, as sign-off's
+``at_mean_arrival`` measures it) and found the top's registers at a mean of
+372.2 ps at the fast corner and 594.4 ps at the slow one, the ingress
+registers at 372.4 to 381.4 ps fast and 588.6 to 596.7 ps slow, and the
+registers of every module within 372.2 +/- 16 ps fast (the bank chains'
+lockup latches up to 399 ps). The input delay's reference
+register (``u_mem_arbiter.data_high[111]``) lies at the mean.
+
+The misses come from the timing derates on the clock paths that the
+reference register and the port registers do not share. For hold, the
+reference register's clock (the launch) is read early and the port
+register's (the capture) late, 5% each way: at the fast corner the launch
+reads 346.6 ps and ``u_ingress.window_tag[1]`` and ``u_ingress.window_tag[19]``
+401 ps, 54 ps apart where their midway arrivals lie within about 10 ps. The
+two paths part near the root (the tree's root and register-tree buffers),
+so most of each is derated. With the budgets' minimum input delay of 0, a path from
+``in_data`` or ``scan_in`` must take that difference plus the register's hold
+time and the 5 ps uncertainty, and 500 of the ingress flit's registers miss
+by up to 30 ps. The hold buffers that global-route repair spent its time on
+are thus needed by the constraints as they stand; a tree whose port registers
+part from the reference register's branch later, or an earlier reference,
+would need fewer.
 
 Not done
 --------
 
-* No change was made to the top's tree: the fix at the cause, balancing the
-  port registers' taps to the mean arrival (or the mean to the taps' target),
-  was not written or tried.
-* The arrival distribution over all of the top's registers was not read; the
-  figures above are for the named paths only.
+* No change was made to the top's tree or constraints.
+* Why the tree step's own hold repair stopped at -65.3 ps on a scan input
+  (one buffer inserted on ``scan_in[12]``'s path) was not read.
 * Global route of this tree database was not run.
