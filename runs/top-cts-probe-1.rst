@@ -86,6 +86,31 @@ are thus needed by the constraints as they stand; a tree whose port registers
 part from the reference register's branch later, or an earlier reference,
 would need fewer.
 
+A hold repair of its own
+------------------------
+
+The tree step's repair runs setup and hold in one command with 1,000 rounds,
+and its hold part ended with 555 endpoints under zero. A probe session on the
+same tree database, with the same parasitics, ran ``repair_timing -hold
+-hold_margin 10 -setup_margin 0 -max_iterations 5000 -max_buffer_percent 5``:
+
+::
+
+    worst slack min -65.33
+    hold endpoints: 555
+    [INFO RSZ-0046] Found 1112 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2923 hold buffers.
+    took 20 s
+    worst slack min 10.01
+    worst slack max 0.12
+    hold endpoints: 0
+
+The tree step (``flow/lyttelton_amo/clock.tcl``) now runs that hold repair
+after the combined one, so that global route's repair, which routes again
+after each buffer (2 h 8 min for 1,242 buffers on top-grt-15), starts from
+hold met on placement parasitics. Its effect on global route has not been
+run.
+
 Not done
 --------
 
