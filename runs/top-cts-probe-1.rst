@@ -106,9 +106,8 @@ same tree database, with the same parasitics, ran ``repair_timing -hold
     hold endpoints: 0
 
 The tree step (``flow/lyttelton_amo/clock.tcl``) now runs that hold repair
-after the combined one, so that global route's repair, which routes again
-after each buffer (2 h 8 min for 1,242 buffers on top-grt-15), starts from
-hold met on placement parasitics. Its effect on global route has not been
+after the combined one, so that global route's repair (2 h 8 min for 1,242
+buffers on top-grt-15) starts from hold met on placement parasitics. Its effect on global route has not been
 run.
 
 Not done

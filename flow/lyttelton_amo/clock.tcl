@@ -310,8 +310,8 @@ estimate_parasitics -placement
 repair_timing_helper -max_iterations 1000
 # The combined repair's rounds run out before hold is met: on top-cts-probe-1's tree it left 555
 # endpoints and -65.3 ps. A hold repair of its own then met the 10 ps margin on placement parasitics in
-# 20 s with 2,923 buffers and kept setup at +0.1 ps, where global route's hold repair, each buffer
-# followed by an incremental route, had taken 2 h 8 min for 1,242 buffers (top-grt-15).
+# 20 s with 2,923 buffers and kept setup at +0.1 ps, where global route's hold repair, on global-route
+# parasitics, had taken 2 h 8 min for 1,242 buffers (top-grt-15).
 repair_timing_helper -hold -max_iterations 5000
 detailed_placement
 check_placement -verbose
