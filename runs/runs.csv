@@ -124,3 +124,4 @@ eco-prod-2,2026-12-24,amo_bank,prod ECO route stage (swaps tried first; stopped 
 mutants-6,2026-12-24,lyttelton_amo,formal (top 102; five tasks; z3 and pdr),,,,,,,,,1774ec4,free list_ends free_entries live_entries ranks: smtbmc z3 at 3000 s all TIMEOUT; abc pdr at 2400 s free and list_ends TIMEOUT then stopped; NOT PROVED
 grt-trial-1,2026-12-24,amo_bank,global route (trials on bank-route-15 tree database),0.016,0.00,0.012,0,,6147.7,39260,,a8a966f,four copies of the global-route stage with a split of nets of more than 16 loads on setup paths under 30 ps and slew aims of 160/120/110/100 ps: setup +13/+13/+16/+4 ps and 38220/38740/39260/39949 cells; figures of t3 (110 ps) whose settings the stage takes; routed slews over 140 ps on bank-route-15 were 1.16 times the estimate at the median (runs/grt-trial-1.rst)
 top-cts-probe-1,2026-12-24,lyttelton_amo,tree step (probe; bank-route-15 views),0.000,0.00,-0.065,,,9749.3,68367,70.0,e17de1f,top placed at 4 threads and its tree step on bank-route-15 final views: 2499 hold buffers left -65.3 ps; 555 misses of which 500 are u_ingress D pins from in_data (worst -30 ps); the registers lie within 16 ps of the mean arrival; the 5% derates on the clock paths that the port budgets reference register and the port registers do not share put their hold launch and capture 54 ps apart at the fast corner (runs/top-cts-probe-1.rst)
+top-grt-16,2026-12-24,lyttelton_amo,global route (trial; bank-route-15 views; 4 threads),-0.007,-0.07,0.003,0,,10390.2,75243,70.4,97e70a7,tree step with its own hold repair (2940 buffers in 15 s; hold +10 ps at the tree); global route no overflow; slew repair 2118 buffers (1499 s); setup repair to -4.9 ps; hold repair 1794 buffers in 1412 s from -16.0 to +2.8 ps (top-grt-15: 7698 s from -47.7); stage about 65 min against 3.5 h (runs/top-grt-16.rst)
