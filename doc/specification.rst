@@ -1061,6 +1061,20 @@ paths, so the boundary window is not met until the bank closes its own part.
 The tree is balanced on the flow's estimate of the clock wires on M5, so the
 figures are to be taken again once the top is routed.
 
+Hold at the ports follows from the budgets and the derates. The port budgets
+count from the mean arrival, and the 5% early and late derates apply to the
+clock paths that a port register does not share with the budgets' reference
+register, which part near the root. At the tree step the top's registers lie
+within 372.2 +/- 16 ps of their mean at the fast corner, yet the hold check
+from an input reads the reference register's clock early at 346.6 ps and an
+ingress register's late at 401 ps, so each path from an input whose minimum
+delay is 0 needs about 45 ps of its own before the register: the 512 bits of
+the ingress flit and the scan inputs get hold buffers (top-cts-probe-1). The
+tree step therefore repairs hold in a command of its own after its combined
+repair, on placement parasitics (2,940 buffers in 15 s), and global route's
+repair then starts at -16 ps and takes about 24 minutes (trial top-grt-16,
+against 2 h 8 min from -47.7 ps on top-grt-15).
+
 Power grid and IR drop
 ----------------------
 
