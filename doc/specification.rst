@@ -1068,7 +1068,8 @@ register, which part near the root. At the tree step the top's registers lie
 within 372.2 +/- 16 ps of their mean at the fast corner, yet the hold check
 from an input reads the reference register's clock early at 346.6 ps and an
 ingress register's late at 401 ps, so each path from an input whose minimum
-delay is 0 needs about 45 ps of its own before the register: the 512 bits of
+delay is 0 needs about 64 ps (with the hold time and the 5 ps uncertainty)
+before the register: the 512 bits of
 the ingress flit and the scan inputs get hold buffers (top-cts-probe-1). The
 tree step therefore repairs hold in a command of its own after its combined
 repair, on placement parasitics (2,940 buffers in 15 s), and global route's
