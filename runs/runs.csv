@@ -125,3 +125,9 @@ mutants-6,2026-12-24,lyttelton_amo,formal (top 102; five tasks; z3 and pdr),,,,,
 grt-trial-1,2026-12-24,amo_bank,global route (trials on bank-route-15 tree database),0.016,0.00,0.012,0,,6147.7,39260,,a8a966f,four copies of the global-route stage with a split of nets of more than 16 loads on setup paths under 30 ps and slew aims of 160/120/110/100 ps: setup +13/+13/+16/+4 ps and 38220/38740/39260/39949 cells; figures of t3 (110 ps) whose settings the stage takes; routed slews over 140 ps on bank-route-15 were 1.16 times the estimate at the median (runs/grt-trial-1.rst)
 top-cts-probe-1,2026-12-24,lyttelton_amo,tree step (probe; bank-route-15 views),0.000,0.00,-0.065,,,9749.3,68367,70.0,e17de1f,top placed at 4 threads and its tree step on bank-route-15 final views: 2499 hold buffers left -65.3 ps; 555 misses of which 500 are u_ingress D pins from in_data (worst -30 ps); the registers lie within 16 ps of the mean arrival; the 5% derates on the clock paths that the port budgets reference register and the port registers do not share put their hold launch and capture 54 ps apart at the fast corner (runs/top-cts-probe-1.rst)
 top-grt-16,2026-12-24,lyttelton_amo,global route (trial; bank-route-15 views; 4 threads),-0.007,-0.07,0.003,0,,10390.2,75243,70.4,97e70a7,tree step with its own hold repair (2940 buffers in 15 s; hold +10 ps at the tree); global route no overflow; slew repair 2118 buffers (1499 s); setup repair to -4.9 ps; hold repair 1794 buffers in 1412 s from -16.0 to +2.8 ps (top-grt-15: 7698 s from -47.7); stage about 65 min against 3.5 h (runs/top-grt-16.rst)
+bank-route-16,2026-12-24,amo_bank,global route to views (slew aim 110 ps; critical fan-outs split),0.012,0,0.004,0,0,6147.7,39260,53.7,e17de1f,from bank-route-15's tree: global route split 19 slow nets and 54 critical fan-outs: setup +16 ps hold +12 ps no overflow; detailed route clean after 14 rounds in 2 h 3 min at 12 threads (19.4 GB); no pin over a limit on the routed database; last repair 14 Vt swaps -1.6 to +12 ps (runs/bank-route-16.rst)
+bank-signoff-13,2026-12-24,amo_bank,sign-off (whole; --record),0.0110,0,0.0041,,0,6147.7,39260,,e17de1f,SIGNOFF OPEN amo_bank: 26 passed; open grid and ir (tool rows); setup +11.0 ps slow; hold +4.1 ps fast; power 54.9 mW; 38 min at -j 6 beside the prod ECO and the top
+metrics-r18,2026-12-24,amo_bank,own metrics on bank-route-16,,,,,,,,53.7,e17de1f,all PASS: utilization 53.7%; SLVT 15.5%; hold buffers 3.84%; skew 63.2 ps slow 49.7 ps fast; scan shift of all 8 chains
+eco-prod-3,2026-12-24,amo_bank,prod ECO (Vt swaps alone; clean verdict),,,,,,6147.7,39260,,e17de1f,make eco-bank on bank-route-16: verdict clean with one hold swap (BUFx3 L to R): setup +11.5 ps hold +1.8 ps at 10 ps uncertainty; 0 data pins over 140 ps; 4 clock-balance buffer outputs over (161.8 to 164.1 ps) that the report counts as data and fails 2 of 28 items; nothing routed again (runs/eco-prod-3.rst)
+top-grt-17,2026-12-24,lyttelton_amo,placement to global route (bank-route-16 views),-0.011,-0.06,0.006,0,,10294.1,74025,70.3,400e25d,tree step hold +10 ps with its own hold repair (2314 buffers); global route no overflow; slew repair 2072 buffers (1691 s); setup repair to +0.05 ps; hold repair 1187 buffers in 1120 s to the full 10 ps margin; setup -11 ps after it; the stamps stand (runs/top-grt-17.rst)
+prod-signoff-2,2026-12-24,amo_bank,prod sign-off (whole; --record),0.0110,0,0.0018,,0,6147.7,39260,,e17de1f,SIGNOFF FAIL amo_bank-prod on eco-prod-3: 26 passed (frozen with 0.0025% changed; macros; lvs; routing; drc; equiv; clocks; bench; gatesim; coverage; mutants); slack failed only on its stale pending row (every slack item passed: setup +11.0 ps slow; hold +1.8 ps fast at 10 ps uncertainty); open electrical (4 clock-balance buffer outputs 161.8 to 164.1 ps against 140) and grid and ir (tool rows); 62 min at -j 4 beside the top

@@ -4,36 +4,36 @@ amo_bank,bench_flits_per_cycle,1
 amo_bank,bench_hit_latency_cycles,11
 amo_bank,bench_one_bank_elements_per_cycle,1
 amo_bank,bench_scattered_flits_per_cycle,0.806
-amo_bank,cell_area_um2,5968.4
+amo_bank,cell_area_um2,6147.69
 amo_bank,core_area_um2,13085.5
 amo_bank,die_area_um2,13591.6
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
-amo_bank,hold_slack_ns,0.006268
+amo_bank,hold_slack_ns,0.004132
 amo_bank,period_ns,1
-amo_bank,power_mw,54.7021
-amo_bank,setup_slack_ns,0.001866
+amo_bank,power_mw,54.9108
+amo_bank,setup_slack_ns,0.011035
 amo_bank,synth_cells,31193
 amo_bank,timed_endpoints,35290
-amo_bank,wire_length_um,276688
+amo_bank,wire_length_um,279045
 amo_bank-prod,bench_cycles,4937
 amo_bank-prod,bench_flits_per_cycle,1
 amo_bank-prod,bench_hit_latency_cycles,11
 amo_bank-prod,bench_one_bank_elements_per_cycle,1
 amo_bank-prod,bench_scattered_flits_per_cycle,0.806
-amo_bank-prod,cell_area_um2,5975.32
+amo_bank-prod,cell_area_um2,6147.69
 amo_bank-prod,core_area_um2,13085.5
 amo_bank-prod,die_area_um2,13591.6
-amo_bank-prod,eco_changed_pct,0.474621
+amo_bank-prod,eco_changed_pct,0.00254712
 amo_bank-prod,excepted_endpoints,0
 amo_bank-prod,exceptions,2
-amo_bank-prod,hold_slack_ns,0.000235
+amo_bank-prod,hold_slack_ns,0.001812
 amo_bank-prod,period_ns,1
-amo_bank-prod,power_mw,54.7184
-amo_bank-prod,setup_slack_ns,-0.024793
+amo_bank-prod,power_mw,54.9108
+amo_bank-prod,setup_slack_ns,0.011035
 amo_bank-prod,synth_cells,31193
 amo_bank-prod,timed_endpoints,35290
-amo_bank-prod,wire_length_um,276517
+amo_bank-prod,wire_length_um,279045
 lyttelton_amo,bench_cycles,4937
 lyttelton_amo,bench_flits_per_cycle,1
 lyttelton_amo,bench_hit_latency_cycles,11

@@ -79,14 +79,15 @@ top-grt: top-cts
 	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/lyttelton_amo/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
 
 # The detailed router's end iteration counts from 0. Its first round on top-cts-4 took 51 minutes on
-# 8 threads and 38 on 12 and left 50,491 violations either way (top-route-4, top-route-5), and its
-# second ran at about 5.5 minutes a tenth with 44,398 at a tenth (top-route-5), so the first full
-# pass takes the first round alone; the rounds wait until the tree, the hold buffers and M2's demand
-# are mended. The kit has no antenna rules (the bank's route found no violation), so no antenna
-# repair follows. The router runs on more threads than the other late stages, since it is most of
-# the run's time and nothing else runs beside it; its own setting leaves the stamps of the tree and
+# 8 threads and 38 on 12 and left 50,491 violations either way (top-route-4, top-route-5), on the first
+# pass's congested floorplan, whose route was therefore cut to its first round. The spread floorplan
+# leaves global route without overflow, and the tree step now meets hold before it (top-grt-16), so the
+# route runs its rounds as the bank's does: the router stops by itself at no violation, and 20 gives at
+# most twenty-one rounds. The kit has no antenna rules (the bank's route found no violation), so no
+# antenna repair follows. The router runs on more threads than the other late stages, since it is most
+# of the run's time and nothing else runs beside it; its own setting leaves the stamps of the tree and
 # global route valid.
-TOP_ROUTE_ROUNDS ?= 0
+TOP_ROUTE_ROUNDS ?= 20
 TOP_ROUTE_THREADS ?= 12
 top-route: top-grt
 	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_COMMON),\

@@ -12,9 +12,9 @@ The design is built in the ASAP7 PDK at 1.0 GHz as one top level
 with 40 register-file macros in all. The specification, the interface, the
 design review and the model checking are in `doc/` (reStructuredText).
 
-![amo_bank routed](runs/bank-route-15.png)
+![amo_bank routed](runs/bank-route-16.png)
 
-The bank as routed in run bank-route-15, its M4 wires shown: the five register files stand in two columns against the west
+The bank as routed in run bank-route-16, its M4 wires shown: the five register files stand in two columns against the west
 and east edges, pin edges inward, and every signal pin is on the south edge.
 The top places the eight banks in two rows about a 90 um spine that holds its
 own logic; the other pictures are in `runs/`.
@@ -24,53 +24,46 @@ own logic; the other pictures are in `runs/`.
 Figures are from the runs named, at the commit given in `runs/runs.csv` and
 `runs/signoff.csv`; the register files have typical-only Liberty, so every
 timing figure that includes them is an estimate. Nothing is signed off. The
-bank's latest build is bank-route-15, a clean build of the flow at commit
-2741f39 on a new machine: its global route splits nets of many loads into
-load groups before the detailed route, so the block is routed once (1 h 50 min
-at 12 threads) and the repair on the routed database finds nothing to mend; the
-last repair's Vt swaps take setup to +2 ps. bank-signoff-12 judged it SIGNOFF
-OPEN: 26 checks pass (routing, DRC, LVS, slack, electrical, clocks, the bench,
-coverage, gate-level simulation, the mutants among them) and only grid and ir
-stay open as 'tool:' rows (OpenROAD's grid check joins the bank's via stacks
-only when a layer lies above its M5 pin straps, runs/grid-probe-1.rst). Setup
-meets by 1.9 ps, less than the 4 to 6 ps that flat timing loses in a block.
-The production ECO was run once to its end on an earlier base (bank-eco-1),
-and signed off as prod-signoff-1: SIGNOFF FAIL on setup (-24.8 ps) and 228
-data pins over 140 ps. On bank-route-15 its Vt swaps alone met setup and the
-10 ps hold uncertainty but left 480 data pins over 140 ps, so it needs its
-buffers and a route of the whole block, which was not run (eco-prod-2). The top has not been
-rebuilt on the new bank: its figures marked first pass come from top-route-8
-and top-signoff-3 on the earlier bank. Its spread floorplan has been tried to
-global route only. top-place-13 reached no overflow and setup +0.2 ps after
-repair, with the register block timed on core_clk in the flow and the divided
-clock's flops first in each scan band, but its hold repair stalled at -16.9 ps
-on a scan link into a late gated branch and wrote no database. top-place-14
-groups each scan band by clock net, which cut the tree's hold buffers from
-5,972 to 2,459, but its setup repair ended at -14.1 ps and its hold repair was
-stopped by time at -34.8 ps. Run to its end from the same tree
-(top-grt-15), the global-route stage met hold at +2.4 ps with 1,242 buffers and
-left no overflow, with setup at -47 ps: the spread floorplan's first
-global-route database, not yet routed in detail; that database was lost with
-the machine and must be built again. Its grid and
+bank's latest build is bank-route-16 (commit e17de1f): its global route
+repairs slew to 110 ps and splits nets of many loads, both the slow ones and
+those on setup paths under the repair's margin, into load groups before the
+detailed route, which then ended clean after fourteen rounds (2 h 3 min at 12
+threads); the last repair's Vt swaps took 14 cells. bank-signoff-13 judged it
+SIGNOFF OPEN: 26 checks pass (routing, DRC, LVS, slack, electrical, clocks,
+the bench, coverage, gate-level simulation, the mutants among them) and only
+grid and ir stay open as 'tool:' rows (OpenROAD's grid check joins the bank's
+via stacks only when a layer lies above its M5 pin straps,
+runs/grid-probe-1.rst). Setup meets by 11.0 ps and hold by 4.1 ps.
+The production ECO on that base needed Vt swaps alone (one cell resized,
+eco-prod-3, `runs/eco-amo_bank-prod.rst`): prod-signoff-2 passes its slack at
+10 ps of hold uncertainty, its frozen placement and its change goal, and fails
+electrical only on the four register-file clock-balance buffers of the frozen
+clock tree (161.8 to 164.1 ps against 140), which the timer counts as data
+pins; grid and ir are the base's 'tool:' rows. The top has not been routed on
+the new bank. Its tree step now repairs hold in a command of its own, after
+which global route took about 65 minutes at 4 threads and ended at setup -7 ps
+and hold +2.8 ps with no overflow (trial top-grt-16 on bank-route-15's views,
+against 3.5 hours, -47 ps and +2.4 ps for top-grt-15); the figures marked first
+pass come from top-route-8 and top-signoff-3 on the earlier bank. Its grid and
 clock tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +1.9 ps (passes; less than the 4 to 6 ps that flat timing loses in a block) | bank-signoff-12, bank-route-15 |
-| hold, bank | met at every corner | passes at every corner, worst +6.3 ps at the fast corner | bank-signoff-12 |
-| routing, bank | no violation | none after twelve rounds of one detailed route, sign-off routing passes | bank-route-15, bank-signoff-12 |
-| DRC and LVS, bank | clean | both pass | bank-signoff-12 |
-| slew, bank | 200 ps | no pin over at any corner (passes), with 24 nets of many loads split into load groups at global route | bank-signoff-12, bank-route-15 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +11.0 ps (passes, with the 4 to 6 ps that flat timing loses in a block kept) | bank-signoff-13, bank-route-16 |
+| hold, bank | met at every corner | passes at every corner, worst +4.1 ps at the fast corner (the low end of the 4 to 6 ps that flat timing loses in a block) | bank-signoff-13 |
+| routing, bank | no violation | none after fourteen rounds of one detailed route, sign-off routing passes | bank-route-16, bank-signoff-13 |
+| DRC and LVS, bank | clean | both pass | bank-signoff-13 |
+| slew, bank | 200 ps | no pin over at any corner (passes), global route repairing to 110 ps and splitting 73 nets of many loads into load groups | bank-signoff-13, bank-route-16 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`; it passes once a layer lies above the M5 pin straps, grid-probe-1); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
-| bank skew | at most 80 ps | 59.7 ps slow, 45.6 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r17 |
-| hold-buffer area | under 8% of cell area | bank 3.97%; top 5.93% (first pass) | metrics-r17, top-route-8 |
-| bank utilization | 52% | 52.1% (standard cells over the core less macros and halos) | metrics-r17 |
-| SLVT share | at most 25% of cells | bank 13.8%, top 4.1% (first pass) | metrics-r17, top-route-8 |
-| bank cells | 26,000 planned | 31,193 at synthesis, 37,499 after the tree, 38,039 routed (logic cells) | bank-route-15 |
-| bank power | none | 54.7 mW on the sign-off workload | bank-signoff-12 |
+| bank skew | at most 80 ps | 63.2 ps slow, 49.7 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r18 |
+| hold-buffer area | under 8% of cell area | bank 3.84%; top 5.93% (first pass) | metrics-r18, top-route-8 |
+| bank utilization | 52% | 53.7% (standard cells over the core less macros and halos; target 52% within 5 points) | metrics-r18 |
+| SLVT share | at most 25% of cells | bank 15.5%, top 4.1% (first pass) | metrics-r18, top-route-8 |
+| bank cells | 26,000 planned | 31,193 at synthesis, 37,499 after the tree, 39,260 routed (logic cells) | bank-route-16 |
+| bank power | none | 54.9 mW on the sign-off workload | bank-signoff-13 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
 | hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open) | top-signoff-3 |
 | routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); with the 90 um spine global route left none (trial); with the new grid and tree, 43 gcells were left only with half the M6 straps removed (probes) | top-route-8, top-fp-1, top-grt-probe-1 |
@@ -80,7 +73,7 @@ clock tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 | boundary registers' skew | at most 25 ps | first pass: 280.9 ps slow, 204.2 ps fast (open); the new tree's top side 18 ps, the bank's boundary registers 34 ps (trial) | flat-timing-3, top-clock-1c |
 | flat timing across the hierarchy | met | first pass: slow setup -349.3 ps, hold -362.8 ps (open) | flat-timing-3 |
 | top's own cells | 17,000 planned | 37,507 at synthesis, 55,386 placed with scan (first pass) | top-route-8 |
-| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through bank-route-15's final netlist; top: 16 chains shift through the first pass's final netlists | metrics-r17, scan-shift-7 |
+| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through bank-route-16's final netlist; top: 16 chains shift through the first pass's final netlists | metrics-r18, scan-shift-7 |
 | throughput, hits spread across banks | at least 0.99 flit per cycle | 1.000 | testbench run test=workload |
 | throughput, scattered hits | none | 0.806 flit per cycle | testbench run test=scattered |
 | hit latency | at most 12 cycles | 11 | testbench run test=latency |
@@ -141,12 +134,17 @@ Closed in closure so far:
   with no wire changed).
 
 - The bank's routing, timing, slew, tree and electrical repair: the register
-  files' clock pins have buffers of their own, nets of many loads are split
-  into load groups at global route, the block is routed once, and the last
-  repair swaps Vt on the routed database; a clean build (bank-route-15, about
-  2 h 35 min) passes 26 of sign-off's checks (bank-signoff-12), and the
-  project's own figures pass (metrics-r17: skew 59.7/45.6 ps, utilization
-  52.1%, SLVT 13.8%, hold buffers 3.97%, scan shift of all eight chains).
+  files' clock pins have buffers of their own, global route repairs slew to
+  110 ps and splits nets of many loads into load groups (the slow ones and
+  those on setup paths under the repair's margin), the block is routed once,
+  and the last repair swaps Vt on the routed database. bank-route-16 passes 26
+  of sign-off's checks with setup +11.0 ps and hold +4.1 ps
+  (bank-signoff-13), and the project's own figures pass (metrics-r18: skew
+  63.2/49.7 ps, utilization 53.7%, SLVT 15.5%, hold buffers 3.84%, scan shift
+  of all eight chains).
+- The bank's production ECO needs no new wire on this base: Vt swaps alone
+  meet setup, hold at 10 ps of uncertainty and the 140 ps limit on every data
+  pin but the four below (eco-prod-3, one cell resized).
 
 Open:
 - The bank's grid and IR: OpenROAD's grid check, which sign-off's grid and ir
@@ -156,30 +154,28 @@ Open:
   the project's own trace of the via stacks (`flow/ci_place_checks.tcl`, in
   CI) stands in for the connectivity check, and the bank's IR drop on this
   floorplan is not measured.
-- The bank's setup margin: +1.9 ps at sign-off, less than the 4 to 6 ps that
-  flat timing loses inside a block (bank-signoff-12).
-- The top: not rebuilt on the new bank, and top-grt-15's database was lost
-  with the machine. Its global route with the new grid
-  and tree did not end (runs/top-grt-probe-1.rst): with the tree's
-  non-default rule the router dropped the rule one net at a time, and without
-  it overflow stayed at the dispatch window after 30 rounds; the M6 straps at
-  5.4 um take the tracks that the window needs. A 100 um spine was tried but
-  placement's 140 ps slew repair then grew the top to 79,167 cells, and that
-  trial was stopped at global route. Its figures above are the first pass's.
+- The bank's hold margin: +4.1 ps at the fast corner, the low end of the 4
+  to 6 ps that flat timing loses inside a block (bank-signoff-13).
+- The top: not routed on the new bank. Its tree step now repairs hold in a
+  command of its own (runs/top-cts-probe-1.rst: the port registers need
+  about 64 ps from a port at the fast corner, since the 5% derates apply to
+  the clock paths that they do not share with the port budgets' reference
+  register), and its global route then ended at setup -7 ps and hold +2.8
+  ps with no overflow in about 65 minutes (trial top-grt-16, on
+  bank-route-15's views). The top's detailed route, sign-off, flat timing and
+  scan shift on the new bank have not been run; its figures above are the
+  first pass's.
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
 - Top mutant 102 is neither killed nor proved: five of its seventeen split
   proof tasks stay undecided with Yices (50 minutes each), Z3 (50 minutes)
   and PDR (40 minutes, two tasks) (runs/mutants-3.rst to runs/mutants-6.rst).
-- The production ECO: run to its end once, on bank-eco-1 (eco-prod-1), and
-  judged by prod-signoff-1: SIGNOFF FAIL on setup (-24.8 ps at the slow
-  corner), 228, 52 and 75 data pins over 140 ps, and the grid and ir 'tool:'
-  rows. Four of the nets are the register files' clock-balance buffers, which
-  the prod's frozen clock tree keeps. The ECO now tries Vt swaps alone first
-  and routes only where they leave a miss; on bank-route-15 they left 480
-  data pins over 140 ps, and the repair with buffers (611 changes, 1.61%) was
-  stopped before its route of the whole block (eco-prod-2). No hand-off or
-  release run has been made.
+- The production ECO's electrical check: the four register-file
+  clock-balance buffers (`macro_delay_*`) drive their clock pins at 161.8 to
+  164.1 ps at the slow corner against the prod's 140 ps; the timer counts
+  their outputs as data pins, and the prod's frozen clock tree keeps them
+  (prod-signoff-2). Stronger buffers there would need a new base tree. The
+  top's ECO, the hand-off and the release wait on the top.
 
 ## Required tools
 
