@@ -35,17 +35,20 @@ grid and ir stay open as 'tool:' rows (OpenROAD's grid check joins the bank's
 via stacks only when a layer lies above its M5 pin straps,
 runs/grid-probe-1.rst). Setup meets by 11.0 ps and hold by 4.1 ps.
 The production ECO on that base needed Vt swaps alone (one cell resized,
-eco-prod-3, `runs/eco-amo_bank-prod.rst`): prod-signoff-2 passes its slack at
-10 ps of hold uncertainty, its frozen placement and its change goal, and fails
-electrical only on the four register-file clock-balance buffers of the frozen
-clock tree (161.8 to 164.1 ps against 140), which the timer counts as data
-pins; grid and ir are the base's 'tool:' rows. The top has not been routed on
-the new bank. Its tree step now repairs hold in a command of its own, after
-which global route took about 65 minutes at 4 threads and ended at setup -7 ps
-and hold +2.8 ps with no overflow (trial top-grt-16 on bank-route-15's views,
-against 3.5 hours, -47 ps and +2.4 ps for top-grt-15); the figures marked first
-pass come from top-route-8 and top-signoff-3 on the earlier bank. Its grid and
-clock tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
+eco-prod-3, `runs/eco-amo_bank-prod.rst`). prod-signoff-2 passed 26 checks,
+among them frozen placement and the change goal, and every slack item (setup
++11.0 ps, hold +1.8 ps at 10 ps of uncertainty); it read SIGNOFF FAIL because
+the pending row of an earlier base's setup miss still stood on its slack
+check, a row now removed. Its electrical check stays open on the four
+register-file clock-balance buffers of the frozen clock tree (161.8 to 164.1
+ps against 140), which the timer counts as data pins, and grid and ir are the
+base's 'tool:' rows. The top has been rebuilt on the new bank to global
+route (top-grt-17): its tree step now repairs hold in a command of its own,
+and global route left no overflow, hold +6 ps and setup -11 ps (against -47
+ps and 3.5 hours of global route on top-grt-15). It has not been routed in
+detail; the figures marked first pass come from top-route-8 and top-signoff-3
+on the earlier bank. Its grid and clock tree were tried as well (top-fp-1,
+ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,9 +67,9 @@ clock tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 | SLVT share | at most 25% of cells | bank 15.5%, top 4.1% (first pass) | metrics-r18, top-route-8 |
 | bank cells | 26,000 planned | 31,193 at synthesis, 37,499 after the tree, 39,260 routed (logic cells) | bank-route-16 |
 | bank power | none | 54.9 mW on the sign-off workload | bank-signoff-13 |
-| core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open) | top-signoff-3 |
-| hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open) | top-signoff-3 |
-| routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); with the 90 um spine global route left none (trial); with the new grid and tree, 43 gcells were left only with half the M6 straps removed (probes) | top-route-8, top-fp-1, top-grt-probe-1 |
+| core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open); on the new bank, -11 ps at global route (not routed) | top-signoff-3, top-grt-17 |
+| hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open); on the new bank, +6 ps at global route (not routed) | top-signoff-3, top-grt-17 |
+| routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); on the new bank with the 90 um spine, global route left none (top-grt-17); its detailed route has not been run to its end | top-route-8, top-grt-17 |
 | DRC and LVS, top | clean | first pass: DRC 3,735 markers, LVS 2,223 shorts (open) | top-signoff-3 |
 | IR drop, top | 2%, and 3% with a bank's own | first pass: 5.43% VDD, 4.98% VSS (open); the specification's grids read 1.346% and 1.404%, and 1.720% and 1.866% summed with a bank (trial on patched databases) | top-signoff-3, ir-grid-1 |
 | skew across the hierarchy | at most 100 ps | first pass: 375.6 ps slow, 253.3 ps fast (open); the new tree keeps the top's registers within 27.1 ps slow of each other at the tree step (trial) | flat-timing-3, top-clock-1c |
@@ -160,11 +163,10 @@ Open:
   command of its own (runs/top-cts-probe-1.rst: the port registers need
   about 64 ps from a port at the fast corner, since the 5% derates apply to
   the clock paths that they do not share with the port budgets' reference
-  register), and its global route then ended at setup -7 ps and hold +2.8
-  ps with no overflow in about 65 minutes (trial top-grt-16, on
-  bank-route-15's views). The top's detailed route, sign-off, flat timing and
-  scan shift on the new bank have not been run; its figures above are the
-  first pass's.
+  register), and its global route then ended with no overflow, hold +6 ps
+  and setup -11 ps (top-grt-17). The top's detailed route, sign-off, flat
+  timing and scan shift on the new bank have not been run to their end; its
+  figures above are the first pass's.
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
 - Top mutant 102 is neither killed nor proved: five of its seventeen split
