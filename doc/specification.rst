@@ -744,7 +744,9 @@ estimate at the median and 1.43 at the 90th percentile (grt-trial-1). With the
 earlier aim of 160 ps, bank-route-15's routed database held 874 such pins,
 which the prod ECO's Vt swaps alone could not mend (eco-prod-2); of those pins,
 109 read 110 ps or less on the estimate. An aim of 100 ps cost 12 ps of setup
-and 700 more cells than 110 ps at global route (grt-trial-1). Slew is repaired once
+and 700 more cells than 110 ps at global route (grt-trial-1). With the aim of
+110 ps the routed bank held no data pin over 140 ps, and the prod ECO needed
+Vt swaps alone (bank-route-16, eco-prod-3). Slew is repaired once
 more after the setup repair, whose swaps to a faster Vt load the nets before
 them (most at the fast corner, whose input capacitances are larger); on
 bank-route-10 three nets of ``elem_set``'s fan-out ended over the limit for
