@@ -87,20 +87,26 @@ ECO_BANK_INPUTS = $(ECO_BANK_START) $(sort $(ECO_BANK_SPEF_SLOW) $(ECO_BANK_SPEF
 # route of the whole block follow, from the base's database as it was.
 ECO_TRY_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20 ECO_HOLD_SWAP_MARGIN=0 ECO_HOLD_SWAP_ROUNDS=10 \
   ECO_VERDICT=eco_try.verdict ECO_WRITE_SDC=1
+# the command of a level's ECO route stage: Vt swaps tried alone on a copy of the base's routed database,
+# then either the swaps alone or the repair with buffers and the route of the whole block
+# $(1) ORFS command, $(2) results folder, $(3) start database, $(4) level, $(5) slow SPEF, $(6) fast SPEF,
+# $(7) the router's end iteration
+eco_route_command = mkdir -p $(2) && cp $(3) $(2)/6_0_base.odb && \
+  $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=eco_try ECO_BASE_START=6_0_base.odb \
+    ECO_BASE_SDC="$(CURDIR)/flow/$(4)/func.sdc $(CURDIR)/flow/eco/$(4)_func.sdc" $(ECO_TRY_SETTINGS) && \
+  if grep -qx clean $(2)/eco_try.verdict; then \
+    $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=eco_try_swap \
+      ECO_BASE_START=6_0_base.odb ECO_ROUTED=6_1_route.odb; \
+  else \
+    $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
+      ECO_START=$(3) ECO_SPEF_SLOW=$(5) ECO_SPEF_FAST=$(6) \
+      ECO_SDC=$(CURDIR)/flow/$(4)/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/$(4)_func.sdc \
+      ECO_DRT_ITERATIONS=$(7) ECO_ROUTED=6_1_route.odb; \
+  fi
+
 eco-bank-route: $(ECO_BANK_AFTER)
 	$(call eco_stage,$(ECO_BANK_STAMPS),bank-route,$(ECO_BANK_INPUTS) flow/eco/route.tcl $(ECO_SWAP_SCRIPTS),\
-	  mkdir -p $(ECO_BANK_RESULTS) && cp $(ECO_BANK_START) $(ECO_BANK_RESULTS)/6_0_base.odb && \
-	  $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=eco_try ECO_BASE_START=6_0_base.odb \
-	    ECO_BASE_SDC="$(CURDIR)/flow/amo_bank/func.sdc $(CURDIR)/flow/eco/amo_bank_func.sdc" $(ECO_TRY_SETTINGS) && \
-	  if grep -qx clean $(ECO_BANK_RESULTS)/eco_try.verdict; then \
-	    $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=eco_try_swap \
-	      ECO_BASE_START=6_0_base.odb ECO_ROUTED=6_1_route.odb; \
-	  else \
-	    $(ECO_BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
-	      ECO_START=$(ECO_BANK_START) ECO_SPEF_SLOW=$(ECO_BANK_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_BANK_SPEF_FAST) \
-	      ECO_SDC=$(CURDIR)/flow/amo_bank/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/amo_bank_func.sdc \
-	      ECO_DRT_ITERATIONS=$(ECO_BANK_DRT_ITERATIONS) ECO_ROUTED=6_1_route.odb; \
-	  fi)
+	  $(call eco_route_command,$(ECO_BANK_ORFS),$(ECO_BANK_RESULTS),$(ECO_BANK_START),amo_bank,$(ECO_BANK_SPEF_SLOW),$(ECO_BANK_SPEF_FAST),$(ECO_BANK_DRT_ITERATIONS)))
 
 # Setup lost in the route and drivers of pins over the prod limit are mended by Vt swaps of the same
 # footprint on the routed database, read with parasitics extracted from it, so that no wire changes
@@ -176,18 +182,7 @@ ECO_TOP_INPUTS = $(ECO_TOP_START) $(sort $(ECO_TOP_SPEF_SLOW) $(ECO_TOP_SPEF_FAS
 # is not clean.
 eco-top-route: eco-bank-views $(ECO_TOP_AFTER)
 	$(call eco_stage,$(ECO_TOP_STAMPS),top-route,$(ECO_TOP_INPUTS) flow/eco/route.tcl $(ECO_SWAP_SCRIPTS),\
-	  mkdir -p $(ECO_TOP_RESULTS) && cp $(ECO_TOP_START) $(ECO_TOP_RESULTS)/6_0_base.odb && \
-	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=eco_try ECO_BASE_START=6_0_base.odb \
-	    ECO_BASE_SDC="$(CURDIR)/flow/lyttelton_amo/func.sdc $(CURDIR)/flow/eco/lyttelton_amo_func.sdc" $(ECO_TRY_SETTINGS) && \
-	  if grep -qx clean $(ECO_TOP_RESULTS)/eco_try.verdict; then \
-	    $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=eco_try_swap \
-	      ECO_BASE_START=6_0_base.odb ECO_ROUTED=6_1_route.odb; \
-	  else \
-	    $(ECO_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
-	      ECO_START=$(ECO_TOP_START) ECO_SPEF_SLOW=$(ECO_TOP_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_TOP_SPEF_FAST) \
-	      ECO_SDC=$(CURDIR)/flow/lyttelton_amo/func.sdc ECO_PROD_SDC=$(CURDIR)/flow/eco/lyttelton_amo_func.sdc \
-	      ECO_DRT_ITERATIONS=$(ECO_TOP_DRT_ITERATIONS) ECO_ROUTED=6_1_route.odb; \
-	  fi)
+	  $(call eco_route_command,$(ECO_TOP_ORFS),$(ECO_TOP_RESULTS),$(ECO_TOP_START),lyttelton_amo,$(ECO_TOP_SPEF_SLOW),$(ECO_TOP_SPEF_FAST),$(ECO_TOP_DRT_ITERATIONS)))
 
 # Vt swaps on the routed database, as for the bank
 eco-top-swap: eco-top-route
