@@ -131,3 +131,4 @@ metrics-r18,2026-12-24,amo_bank,own metrics on bank-route-16,,,,,,,,53.7,e17de1f
 eco-prod-3,2026-12-24,amo_bank,prod ECO (Vt swaps alone; clean verdict),,,,,,6147.7,39260,,e17de1f,make eco-bank on bank-route-16: verdict clean with one hold swap (BUFx3 L to R): setup +11.5 ps hold +1.8 ps at 10 ps uncertainty; 0 data pins over 140 ps; 4 clock-balance buffer outputs over (161.8 to 164.1 ps) that the report counts as data and fails 2 of 28 items; nothing routed again (runs/eco-prod-3.rst)
 top-grt-17,2026-12-24,lyttelton_amo,placement to global route (bank-route-16 views),-0.011,-0.06,0.006,0,,10294.1,74025,70.3,400e25d,tree step hold +10 ps with its own hold repair (2314 buffers); global route no overflow; slew repair 2072 buffers (1691 s); setup repair to +0.05 ps; hold repair 1187 buffers in 1120 s to the full 10 ps margin; setup -11 ps after it; the stamps stand (runs/top-grt-17.rst)
 prod-signoff-2,2026-12-24,amo_bank,prod sign-off (whole; --record),0.0110,0,0.0018,,0,6147.7,39260,,e17de1f,SIGNOFF FAIL amo_bank-prod on eco-prod-3: 26 passed (frozen with 0.0025% changed; macros; lvs; routing; drc; equiv; clocks; bench; gatesim; coverage; mutants); slack failed only on its stale pending row (every slack item passed: setup +11.0 ps slow; hold +1.8 ps fast at 10 ps uncertainty); open electrical (4 clock-balance buffer outputs 161.8 to 164.1 ps against 140) and grid and ir (tool rows); 62 min at -j 4 beside the top
+prod-slack-1,2026-12-24,amo_bank,prod sign-off (--only slack,lock),0.0110,,0.0018,,,,,,b19357a,after the prod setup pending row was removed: lock and slack pass (setup +11.0 ps slow; hold +1.8 ps fast at 10 ps uncertainty); SIGNOFF PARTIAL as an --only run is
