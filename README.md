@@ -45,9 +45,10 @@ ps against 140), which the timer counts as data pins, and grid and ir are the
 base's 'tool:' rows. The top has been rebuilt on the new bank to global
 route (top-grt-17): its tree step now repairs hold in a command of its own,
 and global route left no overflow, hold +6 ps and setup -11 ps (against -47
-ps and 3.5 hours of global route on top-grt-15). It has not been routed in
-detail; the figures marked first pass come from top-route-8 and top-signoff-3
-on the earlier bank. Its grid and clock tree were tried as well (top-fp-1,
+ps and 3.5 hours of global route on top-grt-15), and its detailed route
+left no violation after six rounds in 48 minutes (top-route-9). It has not
+been signed off; the figures marked first pass come from top-route-8 and
+top-signoff-3 on the earlier bank. Its grid and clock tree were tried as well (top-fp-1,
 ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
@@ -69,7 +70,7 @@ ir-grid-1, top-clock-1c).
 | bank power | none | 54.9 mW on the sign-off workload | bank-signoff-13 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open); on the new bank, -11 ps at global route (not routed) | top-signoff-3, top-grt-17 |
 | hold, top | met at every corner | first pass: -269, -236 and -214 ps at the slow, typical and fast corners (open); on the new bank, +6 ps at global route (not routed) | top-signoff-3, top-grt-17 |
-| routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); on the new bank with the 90 um spine, global route left none (top-grt-17); its detailed route has not been run to its end | top-route-8, top-grt-17 |
+| routing, top | no violation | first pass: global route overflowed by 274 gcells and one round of detailed route left 49,832 violations (open); on the new bank with the 90 um spine, global route left none and the detailed route none after six rounds (sign-off not yet run) | top-route-8, top-grt-17, top-route-9 |
 | DRC and LVS, top | clean | first pass: DRC 3,735 markers, LVS 2,223 shorts (open) | top-signoff-3 |
 | IR drop, top | 2%, and 3% with a bank's own | first pass: 5.43% VDD, 4.98% VSS (open); the specification's grids read 1.346% and 1.404%, and 1.720% and 1.866% summed with a bank (trial on patched databases) | top-signoff-3, ir-grid-1 |
 | skew across the hierarchy | at most 100 ps | first pass: 375.6 ps slow, 253.3 ps fast (open); the new tree keeps the top's registers within 27.1 ps slow of each other at the tree step (trial) | flat-timing-3, top-clock-1c |
@@ -164,9 +165,10 @@ Open:
   about 64 ps from a port at the fast corner, since the 5% derates apply to
   the clock paths that they do not share with the port budgets' reference
   register), and its global route then ended with no overflow, hold +6 ps
-  and setup -11 ps (top-grt-17). The top's detailed route, sign-off, flat
-  timing and scan shift on the new bank have not been run to their end; its
-  figures above are the first pass's.
+  and setup -11 ps (top-grt-17), and its detailed route left no violation
+  after six rounds (top-route-9). The top's sign-off, flat timing, skew
+  across the hierarchy, IR split and scan shift on the new bank have not
+  been run; its figures above are the first pass's.
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
 - Top mutant 102 is neither killed nor proved: five of its seventeen split
