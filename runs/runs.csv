@@ -133,3 +133,4 @@ top-grt-17,2026-12-24,lyttelton_amo,placement to global route (bank-route-16 vie
 prod-signoff-2,2026-12-24,amo_bank,prod sign-off (whole; --record),0.0110,0,0.0018,,0,6147.7,39260,,e17de1f,SIGNOFF FAIL amo_bank-prod on eco-prod-3: 26 passed (frozen with 0.0025% changed; macros; lvs; routing; drc; equiv; clocks; bench; gatesim; coverage; mutants); slack failed only on its stale pending row (every slack item passed: setup +11.0 ps slow; hold +1.8 ps fast at 10 ps uncertainty); open electrical (4 clock-balance buffer outputs 161.8 to 164.1 ps against 140) and grid and ir (tool rows); 62 min at -j 4 beside the top
 prod-slack-1,2026-12-24,amo_bank,prod sign-off (--only slack,lock),0.0110,,0.0018,,,,,,b19357a,after the prod setup pending row was removed: lock and slack pass (setup +11.0 ps slow; hold +1.8 ps fast at 10 ps uncertainty); SIGNOFF PARTIAL as an --only run is
 top-route-9,2026-12-24,lyttelton_amo,detailed route (top-grt-17; up to 21 rounds),,,,0,0,,,,b19357a,detailed route clean after 6 rounds (37948 7139 5818 255 13 0) in 47 min 45 s at 12 threads; 24.2 GB peak; the first pass left 50491 after its first round (runs/top-route-9.rst)
+top-final-9,2026-12-24,lyttelton_amo,final step and GDS (top-route-9),,,,,,,,,b19357a,make top-gds on top-route-9 ended (exit 0); the stock final report read a static drop of 3.10% on VDD and 2.23% on VSS with the flow own sources (not sign-off, whose ir check reads the bumps); no sign-off of the top was run
