@@ -55,11 +55,13 @@ Only ``core_clk`` (1.0 GHz, 10 ns in shift mode) enters the block. The 500 MHz
 register clock is made inside by gating ``core_clk``, and no chip clock should
 be brought to the AXI4-Lite port. ``core_rst_n`` and ``reg_rst_n`` are
 asynchronous, active low, and synchronized inside, each in its domain. Each
-must be held low for at least 16 ``core_clk`` cycles. A power-on reset asserts
-both together, which also clears the count of reads outstanding at the host
-memory and the record of a packet open at the ingress. Either can then be
-used alone, as described in the Lyttelton-AMO interface, section Clocks and
-resets.
+must be held low for at least 16 ``core_clk`` cycles. Both pins low together
+for at least three ``core_clk`` cycles make a reset of both domains. Otherwise
+one pin must rise at least three ``core_clk`` cycles before the other falls. A
+power-on reset is a reset of both domains, which also clears the count of reads
+outstanding at the host memory and the record of a packet open at the ingress.
+Either reset can then be used alone, as described in the Lyttelton-AMO
+interface, section Clocks and resets.
 
 AXI4-Lite master
 ----------------
@@ -68,9 +70,10 @@ The AXI4-Lite port is timed on ``reg_clk``, which is not a port. The master
 must run on ``core_clk`` and use ``reg_clk_phase`` as its clock enable. It
 drives new values and samples the block outputs only at a ``core_clk`` edge
 that ends a cycle in which ``reg_clk_phase`` is high. ``reg_clk_phase`` is a
-registered output with a 500 ps budget. Its phase restarts at each register
-reset, so a master must not count cycles from an earlier phase. Each AXI signal
-has 1.0 ns of the 2.0 ns ``reg_clk`` period outside the block.
+registered output with a 500 ps budget. Its phase runs through a reset of
+either domain alone and restarts after a reset of both domains, so a master
+must follow it rather than count cycles. Each AXI signal has 1.0 ns of the
+2.0 ns ``reg_clk`` period outside the block.
 
 Scan
 ----
@@ -121,7 +124,7 @@ to:
 
 * order a read after all earlier accepted writes to the same line,
 * return exactly one response for each read and none for a write, in any order,
-* hold no outstanding read when both resets are asserted together, either by
+* hold no outstanding read when both reset pins are low together, either by
   answering every read first or by being reset with them.
 
 Responses that arrive while the core reset is asserted are not accepted and

@@ -416,7 +416,7 @@ after any delay and in any order relative to other responses. No two
 outstanding reads share a tag. The host memory must:
 
 * order a read after all earlier accepted writes to the same line, and
-* hold no outstanding read when both resets are asserted together, either by
+* hold no outstanding read when both reset pins are low together, either by
   answering every read first or by being reset with them.
 
 A response is accepted when ``mem_rsp_valid`` and ``mem_rsp_ready`` are both
@@ -541,26 +541,35 @@ Clocks and resets
 
 ``reg_clk_phase`` is driven by the toggle register of the divider, which
 changes on every ``core_clk`` edge through a reset of either domain alone, so
-``reg_clk`` keeps its 2 ns period and its phase. Only while both resets are
-asserted together is ``reg_clk_phase`` held low, with ``reg_clk`` rising on
+``reg_clk`` keeps its 2 ns period and its phase. Only while both synchronized
+resets are asserted is ``reg_clk_phase`` held low, with ``reg_clk`` rising on
 each ``core_clk`` edge, so that the register block takes its reset. After that
 the toggle starts at 0. An AXI4-Lite master must follow ``reg_clk_phase``
 rather than count cycles.
 
-A reset pin may fall and rise at any time, with no relation to the clock, and
-must be held low for at least 16 ``core_clk`` cycles. Both reset pins are
-synchronized on ``core_clk``. The register domain takes the synchronized reset
-on its next ``reg_clk`` edge, so it enters reset by the fifth ``core_clk`` edge
-after ``reg_rst_n`` falls and leaves it by the fifth edge after it rises. The core reset passes one register more after its
+A reset pin may fall and rise with no relation to the clock, and must be held
+low for at least 16 ``core_clk`` cycles. Both reset pins low together for at
+least three ``core_clk`` cycles make a reset of both domains. Otherwise one pin
+must rise at least three ``core_clk`` cycles before the other falls.
+
+Both reset pins are synchronized on ``core_clk``. The register domain takes the
+synchronized reset on its next ``reg_clk`` edge, so it enters reset by the
+fifth ``core_clk`` edge after ``reg_rst_n`` falls and leaves it by the fifth
+edge after it rises. The core reset passes one register more after its
 synchronizer, so the core domain enters reset by the fourth ``core_clk`` edge
 after ``core_rst_n`` falls and leaves it by the fourth edge after it rises.
-A reset of both domains is the time in which both synchronized resets are
-asserted. Transfers may still happen before the domain is in reset. While it is
-in reset all ready and valid outputs of the domain are low (``in_ready``,
+Transfers may still happen before the domain is in reset. While it is in reset
+all ready and valid outputs of the domain are low (``in_ready``,
 ``mem_req_valid``, ``mem_rsp_ready`` and ``cpl_valid`` for the core domain,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
 ``axi_rvalid`` for the register domain). An input offered in the first cycle
 after the reset ends waits for its ready as usual.
+
+The block takes a reset of both domains from the overlap of the two
+synchronized resets. A pin change is taken up to 2.5 ns late (500 ps to its
+synchronizer and one cycle more if the first stage goes metastable), so three
+cycles at the pins give the synchronized resets a common edge when the pins
+overlap and none when they are apart.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -632,43 +641,43 @@ All bank ports are on ``core_clk``.
      - in
      - 1
      - ``core_clk``
-     - 450 ps in
+     - 350 ps in
      - element valid, sent only while the top holds a credit
    * - ``elem_tag``
      - in
      - 51
      - ``core_clk``
-     - 450 ps in
+     - 350 ps in
      - addr[63:13]
    * - ``elem_set``
      - in
      - 4
      - ``core_clk``
-     - 450 ps in
+     - 350 ps in
      - addr[12:9]
    * - ``elem_word``
      - in
      - 3
      - ``core_clk``
-     - 450 ps in
+     - 350 ps in
      - addr[5:3]
    * - ``elem_operand``
      - in
      - 64
      - ``core_clk``
-     - 450 ps in
+     - 350 ps in
      - operand
    * - ``elem_opcode``
      - in
      - 2
      - ``core_clk``
-     - 450 ps in
+     - 350 ps in
      - opcode of the packet
    * - ``elem_slot``
      - in
      - 4
      - ``core_clk``
-     - 450 ps in
+     - 350 ps in
      - packet slot
    * - ``credit_return``
      - out
@@ -977,11 +986,10 @@ Requests that meet
        header
    * - Ingress
      - a flush request and headers near it
-     - a header dispatched before the request reaches the core completes before
-       the walk. A later one is held until the flush ends. Which side a header
-       accepted within a few cycles of the CONTROL write falls on is free. To
-       compare host memory after a flush, send no header from the CONTROL write
-       until the flush ends
+     - a header accepted up to the third ``core_clk`` edge after the edge that
+       raises the CONTROL write response is dispatched and completes before the
+       walk. A later one is held until the flush ends. To compare host memory
+       after a flush, send no header from the CONTROL write until the flush ends
    * - CONTROL
      - a flush request while a flush is requested or in progress
      - no further effect while the flush is requested. Once it is in progress,
@@ -1012,8 +1020,9 @@ The testbench measures these figures and prints them as ``FIGURE`` lines.
      - sustained hits spread across banks, one header counted as a flit
      - at least 0.99
    * - ``hit_latency_cycles``
-     - one packet alone on a warm line, from the edge on which its last flit is
-       accepted to the first cycle with ``cpl_valid`` high
+     - one packet alone, its elements hitting warm lines in different banks,
+       from the edge on which its last flit is accepted to the first cycle
+       with ``cpl_valid`` high. Each further element in one bank adds a cycle
      - at most 12 (11 as built, 9 planned)
    * - ``one_bank_elements_per_cycle``
      - a run of elements to one bank

@@ -295,7 +295,7 @@ answered, in a 10-bit counter (at most 512 reads, one for each line of the
 eight banks) that only a reset of both domains clears. When a core reset ends
 with the count above zero, the fill stage raises ``mem_rsp_ready``, drops and
 counts every response, and holds the arbiter's grant until the count is zero.
-The host memory must hold no read when both domains are reset together. An
+The host memory must hold no read when both reset pins are low together. An
 earlier design marked requests with a one-bit epoch that toggled at each core
 reset. Two core resets within one read's latency, or a reset of both domains,
 brought the epoch back to the value of the old read, so its response was
