@@ -71,7 +71,7 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=review",
-      "+test=axi",
+      "+test=axi,reset_writes",
       "+test=review2"
     ]
   },

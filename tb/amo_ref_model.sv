@@ -289,11 +289,8 @@ package amo_ref_model;
       if (both_domains) begin
         dropping = 0;
         flush_aborted = 0;
-      end else begin
-        if (current != null)
-          dropping = 1;
-        if (flush_open)
-          flush_aborted = 1;
+      end else if (current != null) begin
+        dropping = 1;
       end
       flush_open = 0;
       current = null;
@@ -305,7 +302,17 @@ package amo_ref_model;
       malformed = 0;
     endfunction
 
-    function void flush_requested();
+    // a core reset aborts a flush that is open when it comes
+    function void core_reset_started();
+      if (flush_open)
+        flush_aborted = 1;
+      flush_open = 0;
+    endfunction
+
+    // a CONTROL write that takes effect during a core reset is ignored and requests nothing
+    function void flush_requested(bit during_core_reset);
+      if (during_core_reset)
+        return;
       flush_open = 1;
       flush_aborted = 0;
     endfunction

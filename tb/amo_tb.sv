@@ -375,6 +375,7 @@ module amo_tb;
   typedef struct {
     logic [1:0] response;
     logic [31:0] data;
+    bit core_reset;
   } axi_result;
 
   write_command write_commands [$];
@@ -387,6 +388,7 @@ module amo_tb;
   logic w_register;
   logic ar_register;
   logic axi_hold;
+  bit axi_master_free;
   bit read_preload;
   int axi_ready_percent;
   bit write_busy;
@@ -399,6 +401,7 @@ module amo_tb;
   int unsigned axi_aborted;
   bit b_last_valid;
   bit b_last_ready;
+  bit b_core_reset;
   logic [1:0] b_last_response;
   bit r_last_valid;
   bit r_last_ready;
@@ -415,7 +418,8 @@ module amo_tb;
       aw_register <= 0;
       w_register <= 0;
       ar_register <= 0;
-    end else if (!reg_rst_n) begin
+    end else if (!reg_rst_n && !axi_master_free) begin
+      // the master is reset with the register domain unless a test sets axi_master_free
       if (write_busy)
         axi_aborted++;
       write_busy = 0;
@@ -446,9 +450,10 @@ module amo_tb;
       ar_before = ar_done;
 
       // write channel
-      if (b_last_valid && !b_last_ready && (!axi_bvalid || axi_bresp != b_last_response))
+      // a register reset may withdraw B or R, which this master sees only while axi_master_free is set
+      if (reg_rst_n && b_last_valid && !b_last_ready && (!axi_bvalid || axi_bresp != b_last_response))
         fail("B response changed or dropped before axi_bready");
-      if (r_last_valid && !r_last_ready && (!axi_rvalid || axi_rresp != r_last_response || axi_rdata != r_last_data))
+      if (reg_rst_n && r_last_valid && !r_last_ready && (!axi_rvalid || axi_rresp != r_last_response || axi_rdata != r_last_data))
         fail("R response changed or dropped before axi_rready");
       if (axi_awvalid && axi_awready) begin
         aw_register <= 0;
@@ -458,12 +463,16 @@ module amo_tb;
         w_register <= 0;
         w_done = 1;
       end
+      // a CONTROL write during a core reset is ignored, so note the core domain as the response appears
+      if (axi_bvalid && !b_last_valid)
+        b_core_reset = !core_sync3;
       if (axi_bvalid && axi_bready) begin
         axi_result result;
         if (!write_busy || !aw_before || !w_before)
           fail("axi_bvalid before both AW and W were accepted");
         result.response = axi_bresp;
         result.data = '0;
+        result.core_reset = b_core_reset;
         if (write_busy)
           write_results.push_back(result);
         write_busy = 0;
@@ -639,7 +648,7 @@ module amo_tb;
     result = write_results.pop_front();
     response = result.response;
     if (address == REG_CONTROL && data[0] && response == RESP_OKAY)
-      model.flush_requested();
+      model.flush_requested(result.core_reset);
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
@@ -748,6 +757,7 @@ module amo_tb;
   // core alone: the sender and the memory carry on, so the release returns as the pin rises
   task automatic core_reset_assert();
     @(negedge core_clk);
+    model.core_reset_started();
     core_reset_request = 1;
   endtask
 
@@ -2137,6 +2147,242 @@ module amo_tb;
     end
   endtask
 
+  // one dirty line in each bank
+  task automatic dirty_each_bank(int region);
+    for (int bank = 0; bank < 8; bank++)
+      stage(test_line(region, bank, 3, 0), bank, 64'(bank + 1));
+    void'(push_packet(OP_ADD, 0));
+    wait_idle(5000);
+  endtask
+
+  task automatic wait_writeback_offered(int limit, output bit offered);
+    int waited;
+    waited = 0;
+    waiting_for = "a writeback on the host-memory port";
+    offered = 1;
+    while (!mem_req_valid || !mem_req_write) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        offered = 0;
+        break;
+      end
+    end
+  endtask
+
+  // flush cut short by a core reset, which sets STATUS bit 2
+  task automatic abort_flush(int region);
+    bit offered;
+    dirty_each_bank(region);
+    u_memory.ready_percent = 0;
+    write_okay(REG_CONTROL, 32'h1, 0);
+    wait_writeback_offered(200, offered);
+    if (!offered)
+      abort("no writeback offered within 200 cycles of a flush request");
+    reset_core(16);
+    wait_core_running();
+    u_memory.ready_percent = 100;
+    expect_register(REG_STATUS, 32'h4, '1, "STATUS after a core reset cut a flush short");
+  endtask
+
+  // CONTROL flush write whose AW and W are accepted together on the reg_clk edge R, with
+  // reg_rst_n falling just after edge R - lead; the write must take effect if and only if its
+  // response is raised
+  task automatic write_across_register_reset(int lead, string name);
+    write_command command;
+    int unsigned writes_before;
+    bit accepted;
+    bit raised;
+    bit offered;
+    int request_step;
+    int ready_low_step;
+
+    // writebacks held at the port, so a flush stays in view
+    dirty_each_bank(60);
+    u_memory.ready_percent = 0;
+    writes_before = u_memory.total_writes;
+    wait_cycles(4);
+
+    // the master keeps AW and W offered through the reset pin so that both are taken at R
+    waiting_for = "a reg_clk edge";
+    @(negedge core_clk);
+    while (!reg_clk_phase)
+      @(negedge core_clk);
+    if (!axi_awready || !axi_wready || !in_ready)
+      fail($sformatf("bench: %s: awready %b wready %b in_ready %b ahead of the write, all expected high", name,
+                     axi_awready, axi_wready, in_ready));
+    command.address = REG_CONTROL;
+    command.data = 32'h1;
+    command.delay = 0;
+    write_commands.push_back(command);
+    axi_master_free = 1;
+    accepted = 0;
+    raised = 0;
+    request_step = -1;
+    ready_low_step = -1;
+
+    // step s is the cycle that ends on edge R - 2 + s, so a change seen in it was made on edge R - 3 + s
+    for (int step = 0; step < 60; step++) begin
+      if (step == 2 - lead)
+        reg_reset_request = 1;
+      if (step == 18 - lead)
+        reg_reset_request = 0;
+      if (step == 10)
+        axi_master_free = 0;
+      if (step == 2)
+        accepted = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
+      if (step > 2) begin
+        if (axi_bvalid)
+          raised = 1;
+        if (mem_req_valid && request_step < 0)
+          request_step = step;
+        if (!in_ready && ready_low_step < 0)
+          ready_low_step = step;
+      end
+      @(negedge core_clk);
+    end
+    write_results.delete();
+    if (!accepted)
+      fail($sformatf("bench: %s: AW and W were not accepted together on the planned reg_clk edge", name));
+    if (lead == 2 && raised)
+      fail($sformatf("%s: axi_bvalid rose, though the register domain must be in reset by R+2", name));
+
+    // expected outcome follows the response
+    if (raised) begin
+      model.flush_requested(0);
+      wait_writeback_offered(200, offered);
+      if (!offered)
+        fail($sformatf("%s: no writeback offered, though the write response was raised", name));
+      expect_register(REG_CONTROL, 32'h1, '1, $sformatf("CONTROL after %s", name));
+      expect_register(REG_STATUS, 32'h2, 32'h6, $sformatf("STATUS flush bits after %s", name));
+      u_memory.ready_percent = 100;
+      wait_flush_done(5000);
+      if (u_memory.total_writes - writes_before != 8)
+        fail($sformatf("%s: the flush wrote back %0d lines, 8 were dirty", name, u_memory.total_writes - writes_before));
+      compare_memory(name);
+    end else begin
+      if (request_step >= 0)
+        fail($sformatf("%s: mem_req_valid rose at R+%0d, though no write response was raised", name, request_step - 3));
+      if (ready_low_step >= 0)
+        fail($sformatf("%s: in_ready fell at R+%0d with no flush requested", name, ready_low_step - 3));
+      expect_register(REG_CONTROL, 32'h0, '1, $sformatf("CONTROL after %s", name));
+      expect_register(REG_STATUS, {29'h0, model.flush_aborted, 2'b00}, '1, $sformatf("STATUS after %s", name));
+      u_memory.ready_percent = 100;
+      wait_cycles(100);
+      if (u_memory.total_writes != writes_before)
+        fail($sformatf("%s: %0d lines written back with no flush requested", name, u_memory.total_writes - writes_before));
+    end
+    wait_idle(5000);
+  endtask
+
+  // CONTROL writes cut by resets of either domain
+  task automatic test_reset_writes();
+    write_command command;
+    int unsigned writes_before;
+    int waited;
+    bit offered;
+    u_memory.configure(100, 0, 2, 10, 0);
+
+    // response hidden by a register reset, with STATUS bit 2 clear and then set
+    // at lead 0 the response can come out before the reset, and the flush it then starts clears bit 2
+    for (int aborted = 0; aborted < 2; aborted++) begin
+      if (aborted)
+        abort_flush(61);
+      for (int lead = 2; lead >= 0; lead--) begin
+        string name;
+        if (lead > 0)
+          name = $sformatf("a CONTROL write taken at R, reg_rst_n falling after edge R-%0d", lead);
+        else
+          name = "a CONTROL write taken at R, reg_rst_n falling after edge R";
+        if (aborted)
+          name = {name, ", flush aborted before"};
+        write_across_register_reset(lead, name);
+      end
+    end
+
+    // response raised and held by axi_bready low when the register reset comes
+    dirty_each_bank(62);
+    u_memory.ready_percent = 0;
+    writes_before = u_memory.total_writes;
+    axi_ready_percent = 0;
+    command.address = REG_CONTROL;
+    command.data = 32'h1;
+    command.delay = 0;
+    write_commands.push_back(command);
+    axi_master_free = 1;
+    waited = 0;
+    waiting_for = "the CONTROL write response";
+    while (!axi_bvalid) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 100)
+        abort("CONTROL write with axi_bready low got no response");
+    end
+    wait_cycles(4);
+    @(negedge core_clk);
+    reg_reset_request = 1;
+    wait_cycles(10);
+    axi_master_free = 0;
+    axi_ready_percent = 100;
+    wait_cycles(6);
+    @(negedge core_clk);
+    reg_reset_request = 0;
+    wait_cycles(10);
+    write_results.delete();
+    model.flush_requested(0);
+    wait_writeback_offered(200, offered);
+    if (!offered)
+      fail("no writeback offered after a CONTROL write whose response was raised before the register reset");
+    expect_register(REG_CONTROL, 32'h1, '1, "CONTROL after a register reset hid a raised write response");
+    u_memory.ready_percent = 100;
+    wait_flush_done(5000);
+    if (u_memory.total_writes - writes_before != 8)
+      fail($sformatf("the flush whose response a register reset hid wrote back %0d lines, 8 were dirty", u_memory.total_writes - writes_before));
+    compare_memory("flush requested before a register reset");
+    wait_idle(5000);
+
+    // CONTROL write during a core reset that aborted a flush
+    dirty_each_bank(63);
+    u_memory.ready_percent = 0;
+    write_okay(REG_CONTROL, 32'h1, 0);
+    wait_writeback_offered(200, offered);
+    if (!offered)
+      abort("no writeback offered within 200 cycles of a flush request");
+    core_reset_assert();
+    wait_cycles(10);
+    expect_register(REG_STATUS, 32'h4, '1, "STATUS ten cycles into a core reset that cut a flush short");
+    write_okay(REG_CONTROL, 32'h1, 0);
+    expect_register(REG_STATUS, 32'h4, '1, "STATUS after a CONTROL write during the core reset");
+    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after a write during the core reset");
+    for (int index = 0; index < 6; index++) begin
+      wait_cycles(50);
+      expect_register(REG_STATUS, 32'h4, '1, "STATUS later in the core reset");
+    end
+    core_reset_release();
+    wait_core_running();
+    writes_before = u_memory.total_writes;
+    u_memory.ready_percent = 100;
+    expect_register(REG_STATUS, 32'h4, '1, "STATUS after a core reset with a CONTROL write ignored");
+    expect_register(REG_CONTROL, 32'h0, '1, "CONTROL after a core reset with a CONTROL write ignored");
+    wait_idle(5000);
+    if (u_memory.total_writes != writes_before)
+      fail($sformatf("%0d writebacks after a core reset, with its CONTROL write ignored", u_memory.total_writes - writes_before));
+
+    // a flush requested outside a core reset clears bit 2
+    dirty_each_bank(64);
+    write_okay(REG_CONTROL, 32'h1, 0);
+    expect_register(REG_STATUS, 32'h0, 32'h4, "STATUS bit 2 after a flush request outside a core reset");
+    wait_flush_done(5000);
+    compare_memory("flush after a CONTROL write ignored during a core reset");
+    wait_idle(5000);
+
+    // a reset of both domains clears bit 2
+    abort_flush(65);
+    reset_both();
+    expect_register(REG_STATUS, 32'h0, '1, "STATUS after a reset of both domains");
+    flush_and_compare("flush after a reset of both domains", 5000);
+  endtask
+
   initial begin
     core_rst_n = 0;
     reg_rst_n = 0;
@@ -2176,6 +2422,7 @@ module amo_tb;
     w_register = 0;
     ar_register = 0;
     axi_hold = 0;
+    axi_master_free = 0;
     axi_awaddr = '0;
     axi_wdata = '0;
     axi_araddr = '0;
@@ -2193,6 +2440,7 @@ module amo_tb;
     axi_aborted = 0;
     b_last_valid = 0;
     b_last_ready = 0;
+    b_core_reset = 0;
     b_last_response = '0;
     r_last_valid = 0;
     r_last_ready = 0;
@@ -2218,32 +2466,54 @@ module amo_tb;
 
   initial begin
     int seed;
+    string test_list;
+    string tests [$];
+    int first;
     model = new();
     source = new(model);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+
+    // a run may hold several tests, separated by commas
+    first = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        tests.push_back(test_list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    test_name = tests[0];
     #1;
     wait_cycles(4);
     started = 1;
     reset_both();
 
-    case (test_name)
-      "workload": test_workload();
-      "scattered": test_scattered();
-      "latency": test_latency();
-      "one_bank": test_one_bank();
-      "misses": test_misses();
-      "opcodes": test_opcodes();
-      "resets": test_resets();
-      "malformed": test_malformed();
-      "backpressure": test_backpressure();
-      "review": test_review();
-      "axi": test_axi();
-      "review2": test_review2();
-      default: abort($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      if (index > 0) begin
+        wait_completions(20000);
+        reset_both();
+      end
+      case (test_name)
+        "workload": test_workload();
+        "scattered": test_scattered();
+        "latency": test_latency();
+        "one_bank": test_one_bank();
+        "misses": test_misses();
+        "opcodes": test_opcodes();
+        "resets": test_resets();
+        "malformed": test_malformed();
+        "backpressure": test_backpressure();
+        "review": test_review();
+        "axi": test_axi();
+        "review2": test_review2();
+        "reset_writes": test_reset_writes();
+        default: abort($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_name = test_list;
 
     // end of run
     wait_completions(20000);
