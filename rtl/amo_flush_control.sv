@@ -56,13 +56,14 @@ module amo_flush_control
     end
   end
 
-  // a core reset that cuts a flush short is reported until the next request
+  // a core reset that cuts a flush short is reported until the next request, which a write during
+  // the core reset is not
   always_ff @(posedge clock) begin
     if (power_reset)
       aborted <= 1'b0;
     else if (reset && flush_hold)
       aborted <= 1'b1;
-    else if (flush_write && reg_clk_phase)
+    else if (flush_write && reg_clk_phase && !reset)
       aborted <= 1'b0;
   end
 

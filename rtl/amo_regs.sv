@@ -68,6 +68,7 @@ module amo_regs (
   logic write_now;
   logic read_now;
   logic [31:0] read_value;
+  logic flush_write_q;
 
   // write channels, either order
   assign write_now = address_held & data_held & ~bvalid_q;
@@ -79,7 +80,7 @@ module amo_regs (
       bvalid_q <= 1'b0;
       address_held <= 1'b0;
       data_held <= 1'b0;
-      flush_write <= 1'b0;
+      flush_write_q <= 1'b0;
       axi_bresp <= RESPONSE_OKAY;
     end else begin
       if (axi_awvalid && axi_awready) begin
@@ -103,7 +104,7 @@ module amo_regs (
           wready_q <= 1'b1;
         end
       end
-      flush_write <= write_now & write_address == ADDRESS_CONTROL & data_bit;
+      flush_write_q <= write_now & write_address == ADDRESS_CONTROL & data_bit;
       if (write_now)
         axi_bresp <= mapped(write_address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
     end
@@ -170,5 +171,7 @@ module amo_regs (
   assign axi_bvalid = bvalid_q & ~reset;
   assign axi_arready = arready_q & ~reset;
   assign axi_rvalid = rvalid_q & ~reset;
+  // a write takes effect with its response: a reset that hides the response drops the write too
+  assign flush_write = flush_write_q & ~reset;
 
 endmodule
