@@ -104,8 +104,9 @@ bank-eco-route: bank-route-fix
 # cells on failing setup paths swap to a faster Vt of the same footprint, 10 ps past zero for what flat
 # timing loses inside a block, so that the routed wires stay as they are. One session chooses the swaps
 # and a second, without the global router, makes them on the router's database and writes the one that
-# the final step reads.
-BANK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20
+# the final step reads. Paths under 8 ps of hold swap a cell with setup to spare to a slower flavor, since
+# hold inside a block reads 4 to 6 ps worse in flat timing than alone, and bank-signoff-13 met by 4.1 ps.
+BANK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20 ECO_HOLD_SWAP_MARGIN=8 ECO_HOLD_SWAP_ROUNDS=10
 .PHONY: bank-eco
 bank-eco: bank-eco-route
 	$(call stage,eco,$(BANK_STAMPS)/eco-route $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl flow/lib/split.tcl,\
@@ -181,6 +182,7 @@ RUN_SCAN_FREE ?= 0
 bank-run:
 	$(BANK_ORFS) run RUN_SCRIPT=$(RUN_SCRIPT) RUN_LOG_NAME_STEM=$(RUN_LOG) FLOW_SCAN_FREE=$(RUN_SCAN_FREE)
 
-signoff: bank-views bank-gds $(if $(wildcard flow/lyttelton_amo/top.mk),top-gds)
-	signoff run signoff/amo_bank.toml
-	$(if $(wildcard flow/lyttelton_amo/top.mk),signoff run signoff/lyttelton_amo.toml)
+# both levels of both revisions to GDS, the sign-off command on all four configurations and the
+# project's own measurements, each reported even where another failed (summary in build/signoff)
+signoff:
+	tests/signoff.sh

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p $out
+rm -f $out/*.count
 passed=0
 failed=0
 
@@ -22,15 +23,19 @@ step() {
   fi
 }
 
-# function checks run beside the flow, on three cores each
-function_checks="lock,design,bench,mutants"
-( step amo_bank_function signoff run signoff/amo_bank.toml -j 3 --only $function_checks --out $out/amo_bank_function
-  echo "$passed $failed" > $out/function_bank.count ) &
-bank_function=$!
+# function checks run beside the flow, coverage in runs of its own so that it overlaps the bench
+background=()
+beside() {
+  local name=$1 config=$2 checks=$3 cores=$4
+  ( step $name signoff run signoff/$config.toml -j $cores --only $checks --out $out/$name
+    echo "$passed $failed" > $out/$name.count ) &
+  background+=($name)
+}
 
-( step lyttelton_amo_function signoff run signoff/lyttelton_amo.toml -j 3 --only $function_checks --out $out/lyttelton_amo_function
-  echo "$passed $failed" > $out/function_top.count ) &
-top_function=$!
+beside amo_bank_function amo_bank lock,design,bench,mutants 3
+beside lyttelton_amo_function lyttelton_amo lock,design,bench,mutants 3
+beside amo_bank_coverage amo_bank coverage 2
+beside lyttelton_amo_coverage lyttelton_amo coverage 2
 
 step four_state make four-state
 step amo_bank_place flow/ci_bank_place.sh
@@ -38,11 +43,15 @@ step amo_bank_early signoff run signoff/amo_bank.toml --early build/amo_bank/res
 step lyttelton_amo_synth make top-synth-ci
 step lyttelton_amo_early signoff run signoff/lyttelton_amo.toml --early build/lyttelton_amo_ci/results/asap7/lyttelton_amo/base/1_2_yosys.v
 
-wait $bank_function $top_function
-for level in bank top; do
-  read level_passed level_failed < $out/function_$level.count
-  passed=$((passed + level_passed))
-  failed=$((failed + level_failed))
+wait
+for name in "${background[@]}"; do
+  if read level_passed level_failed 2>/dev/null < $out/$name.count; then
+    passed=$((passed + level_passed))
+    failed=$((failed + level_failed))
+  else
+    failed=$((failed + 1))
+    echo "ci: $name left no count"
+  fi
 done
 
 echo "ci: $passed passed, $failed failed"

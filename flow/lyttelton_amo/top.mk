@@ -33,8 +33,9 @@ TOP_DRT_ITERATIONS ?= 16
 TOP_LATE_SETTINGS = NUM_CORES=$(TOP_LATE_THREADS) HOLD_SLACK_MARGIN=10 TNS_END_PERCENT=20 SKIP_REPORT_METRICS=1 ADDITIONAL_GDS=$(TOP_BANK_GDS) GDS_ALLOW_EMPTY=fake.\* \
   DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=1
 TOP_ORFS_FINAL = $(TOP_ORFS) BANK_VIEWS=$(TOP_BANK_FINAL_VIEWS) $(TOP_LATE_SETTINGS)
-# Synthesis (Yosys) reads the bank only as a black box, whose pins come from the bank's RTL, so it
-# can run while the bank is routed. The database that the floorplan starts from (1_synth.odb) embeds
+# Synthesis (Yosys) reads the bank only as a black box from the placed bank's slow Liberty view, whose
+# timing it does not use, so its stamp hashes the bank's RTL port list and it waits only for the bank's
+# placement, not its route. The database that the floorplan starts from (1_synth.odb) embeds
 # the bank's abstract as the LEF gives it then, so it is written in the floorplan stage, whose stamp
 # hashes the LEF. Written with synthesis, it kept the placed bank's abstract in top-route-6, whose
 # obstructions end 1.05 um below the routed bank's (signoff macros:lef/amo_bank, top-signoff-1).
@@ -58,7 +59,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
-top-synth:
+top-synth: bank-views-place
 	$(call top_stage,synth,$(TOP_RTL) $(TOP_BANK_PORTS) flow/lyttelton_amo/config.mk flow/lyttelton_amo/func.sdc,\
 	  $(TOP_ORFS) clean_synth && $(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v)
 

@@ -200,14 +200,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-four-state reset simulation, the bank's flow through global placement with its
+It runs `signoff run --only lock,design,bench,mutants` and, beside it,
+`signoff run --only coverage` on both levels, the four-state reset simulation, the bank's flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check on the placed
 bank, and `signoff run --early` on both levels. `make model` runs the Murphi
 models. `make bank-place`, `make top-place` and the later stages build each
 level under `build/` (the top is placed on views of the placed bank and builds
-its tree on views of the routed one), and `make signoff` rebuilds every level
-and runs the sign-off command on each. `make metrics` runs the project's own
+its tree on views of the routed one). `make signoff` builds both levels of
+both revisions to GDS (the bases and the production ECOs), runs `signoff run`
+on all four configurations and then every project measurement (`make metrics`
+with flat timing and the IR split, both scan shifts and the four-state
+simulation), carries on past any step that fails, and fails if one did; only
+`SIGNOFF PASS` counts for a configuration, and `build/signoff/summary.txt`
+lists each step's result. `make metrics` runs the project's own
 measurements on the final databases, `make metrics-cases` shows each of them
 failing on a bad input, and `make scan-shift-bank` and `make scan-shift-top`
 shift patterns through every chain of the final netlists (the top's takes
