@@ -82,8 +82,19 @@ split_slow_nets resplit
 # clock buffers the repair ran into its cap of 2% of the cells (RSZ-0060), which stops the stage.
 set ::env(HOLD_SLACK_MARGIN) 12
 repair_timing_helper -hold -max_buffer_percent 2
-# the hold buffers come after the last slew repair
+# The hold buffers come after the last slew repair. The block is then routed afresh: the incremental
+# route after the hold repair gave nets near the south pin edge detours, and fill_data[52], whose
+# cells lie within 7 um of its port, read 25 fF and 210 ps on its port net and -175 ps of setup on
+# that route's guides, against 0.0 ps for the whole block on a fresh route of the same database.
 repair_design_helper
+detailed_placement
+global_route -congestion_iterations 30 -allow_congestion -verbose
+
+# The fresh route left setup at 0.0 ps and one 2D edge over by a track, so setup is repaired once
+# more, mostly by resizing in place, and its incremental route, which moves few nets, is the one
+# judged for overflow.
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations 300
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_post_repair
