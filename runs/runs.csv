@@ -135,3 +135,4 @@ prod-slack-1,2026-12-24,amo_bank,prod sign-off (--only slack,lock),0.0110,,0.001
 top-route-9,2026-12-24,lyttelton_amo,detailed route (top-grt-17; up to 21 rounds),,,,0,0,,,,b19357a,detailed route clean after 6 rounds (37948 7139 5818 255 13 0) in 47 min 45 s at 12 threads; 24.2 GB peak; the first pass left 50491 after its first round (runs/top-route-9.rst)
 top-final-9,2026-12-24,lyttelton_amo,final step and GDS (top-route-9),,,,,,,,,b19357a,make top-gds on top-route-9 ended (exit 0); the stock final report read a static drop of 3.10% on VDD and 2.23% on VSS with the flow own sources (not sign-off, whose ir check reads the bumps); no sign-off of the top was run
 rtl-reset-writes-1,2026-12-24,lyttelton_amo,testbench,,,,,,,,,1b26fcd,reset_writes fails on the frozen RTL (14 of 15 bench items) and passes with the flush pulse masked by the register reset and the aborted bit's clear gated by the core reset
+ci-rehearsal-3,2026-12-24,both,CI,,,,,,,,,4cc3ca5,clean clone with an empty HOME: ci: 9 passed 0 failed in about 72 min at nice 19 beside the bank's 12-thread detailed route; the coverage runs took 2925 s and 2942 s there

@@ -79,7 +79,7 @@ ir-grid-1, top-clock-1c).
 | top's own cells | 17,000 planned | 37,507 at synthesis, 55,386 placed with scan (first pass) | top-route-8 |
 | scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through bank-route-16's final netlist; top: 16 chains shift through the first pass's final netlists | metrics-r18, scan-shift-7 |
 | throughput, hits spread across banks | at least 0.99 flit per cycle | 1.000 | testbench run test=workload |
-| throughput, scattered hits | none | 0.806 flit per cycle | testbench run test=scattered |
+| throughput, scattered hits | none | 0.808 flit per cycle | testbench run test=scattered (signoff bench on dafaa0b's RTL) |
 | hit latency | at most 12 cycles | 11 | testbench run test=latency |
 | one-bank drain | at least 0.99 element per cycle | 1.000 | testbench run test=one_bank |
 | testbench | every run passes | every run passes on the RTL and on the bank's synthesized and final netlists | signoff bench, gatesim (bank-signoff-4) |
@@ -91,7 +91,11 @@ ir-grid-1, top-clock-1c).
 
 The RTL was frozen at commit 82b2aa4: the files under `rtl/` as of that
 commit. From there on an RTL change needs a reason from a report, a review or
-a failing test, recorded in `runs/`.
+a failing test, recorded in `runs/`. One change followed, at dafaa0b, in the
+top's register path alone: a CONTROL write now takes effect only with its
+response, and a write during a core reset keeps STATUS bit 2, for the
+failures of the testbench's `reset_writes` test on the frozen RTL
+(runs/rtl-reset-writes-1.rst).
 
 ## Status
 
