@@ -164,7 +164,9 @@ Open:
   floorplan is not measured.
 - The bank's hold margin: +4.1 ps at the fast corner, the low end of the 4
   to 6 ps that flat timing loses inside a block (bank-signoff-13).
-- The top: not routed on the new bank. Its tree step now repairs hold in a
+- The top: the register-path change after freeze (dafaa0b) and the bank's
+  new clock chains and global route need a new build of both levels, which
+  is under way and has not reached a routed top. On the frozen RTL its tree step now repairs hold in a
   command of its own (runs/top-cts-probe-1.rst: the port registers need
   about 64 ps from a port at the fast corner, since the 5% derates apply to
   the clock paths that they do not share with the port budgets' reference
