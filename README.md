@@ -164,6 +164,11 @@ Open:
   floorplan is not measured.
 - The bank's hold margin: +4.1 ps at the fast corner, the low end of the 4
   to 6 ps that flat timing loses inside a block (bank-signoff-13).
+- The bank's rebuild with BUFx8 register-file clock chains, hold swaps under
+  8 ps and a fresh global route after the hold repair reached global route
+  with setup +17 ps, hold +6 ps and no overflow, but its detailed route had
+  not ended when the run was stopped (22 violations in round 9,
+  runs/bank-route-17.rst). The bank figures above are bank-route-16's.
 - The top: the register-path change after freeze (dafaa0b) and the bank's
   new clock chains and global route need a new build of both levels, which
   is under way and has not reached a routed top. On the frozen RTL its tree step now repairs hold in a
