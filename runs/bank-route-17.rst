@@ -58,14 +58,14 @@ Detailed route
 
 The detailed route is slower than bank-route-16's. Its first round left 22,182
 violations (16,726 there) and took about 35 minutes beside a CI rehearsal,
-and its rounds 1 and 2 about 40 minutes each. From round 6 it stood at 22 to
-23 violations, and round 9 was still running after 14 minutes when the
-session ended, 3 h 26 min into the route, so the run was stopped unfinished:
+and its rounds 1 and 2 about 40 minutes each. It stood at 22 violations in
+rounds 7 and 8 and at 2 after round 12, and round 13 was running, 3 h 52 min
+into the route, when the session ended, so the run was stopped unfinished:
 
-=====  ======  =====  =====  ===  ===  ==  ==  ==  ==
-round  0       1      2      3    4    5   6   7   8
-left   22,182  5,337  4,446  551  144  35  23  22  22
-=====  ======  =====  =====  ===  ===  ==  ==  ==  ==
+=====  ======  =====  =====  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+round  0       1      2      3    4    5   6   7   8   9   10  11  12
+left   22,182  5,337  4,446  551  144  35  23  22  22  3   3   2   2
+=====  ======  =====  =====  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
 
 Not run
 -------

@@ -136,5 +136,5 @@ top-route-9,2026-12-24,lyttelton_amo,detailed route (top-grt-17; up to 21 rounds
 top-final-9,2026-12-24,lyttelton_amo,final step and GDS (top-route-9),,,,,,,,,b19357a,make top-gds on top-route-9 ended (exit 0); the stock final report read a static drop of 3.10% on VDD and 2.23% on VSS with the flow own sources (not sign-off, whose ir check reads the bumps); no sign-off of the top was run
 rtl-reset-writes-1,2026-12-24,lyttelton_amo,testbench,,,,,,,,,1b26fcd,reset_writes fails on the frozen RTL (14 of 15 bench items) and passes with the flush pulse masked by the register reset and the aborted bit's clear gated by the core reset
 ci-rehearsal-3,2026-12-24,both,CI,,,,,,,,,4cc3ca5,clean clone with an empty HOME: ci: 9 passed 0 failed in about 72 min at nice 19 beside the bank's 12-thread detailed route; the coverage runs took 2925 s and 2942 s there
-bank-route-17,2026-12-24,amo_bank,detailed route (unfinished),0.017,0.00,0.006,0 gcells,22,6158.2,39413,57.8,8c0c500,clean build; register-file clock chains in BUFx8; fresh global route after the hold repair (the incremental one read -176 ps on detoured guides); timing at global route; route stood at 22 violations from round 7 and was stopped in round 9 when the session ended
+bank-route-17,2026-12-24,amo_bank,detailed route (unfinished),0.017,0.00,0.006,0 gcells,2,6158.2,39413,57.8,8c0c500,clean build; register-file clock chains in BUFx8; fresh global route after the hold repair (the incremental one read -176 ps on detoured guides); timing at global route; route left 2 violations after round 12 and was stopped in round 13 when the session ended
 top-place-15,2026-12-24,lyttelton_amo,placement,-0.000,-0.00,-0.063,,,9165.8,64205,69.7,dafaa0b,clean build on the changed register path; 37757 cells at synthesis; views of bank-route-17's placed bank; ideal clock

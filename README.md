@@ -167,7 +167,7 @@ Open:
 - The bank's rebuild with BUFx8 register-file clock chains, hold swaps under
   8 ps and a fresh global route after the hold repair reached global route
   with setup +17 ps, hold +6 ps and no overflow, but its detailed route had
-  not ended when the run was stopped (22 violations in round 9,
+  not ended when the run was stopped (2 violations after round 12,
   runs/bank-route-17.rst). The bank figures above are bank-route-16's.
 - The top: the register-path change after freeze (dafaa0b) and the bank's
   new clock chains and global route need a new build of both levels, which
