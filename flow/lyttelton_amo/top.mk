@@ -95,8 +95,21 @@ top-route: top-grt
 	  $(TOP_ORFS_FINAL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ROUNDS) SKIP_ANTENNA_REPAIR_POST_DRT=1 NUM_CORES=$(TOP_ROUTE_THREADS))
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_COMMON),$(TOP_ORFS_FINAL) do-finish)
+# The last repair on the routed top, as the bank's (flow/eco/base.tcl): cells on failing setup paths and
+# the drivers of pins over the slew limit swap to a faster Vt of the same footprint, and cells on hold
+# misses to a slower one, so that every wire stays. It starts from the router's own database each time,
+# so that a rerun repeats it.
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20 ECO_HOLD_SWAP_MARGIN=0 ECO_HOLD_SWAP_ROUNDS=10
+.PHONY: top-eco
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_STAMPS)/route $(TOP_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl,\
+	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_fillcell.odb \
+	    ECO_BASE_SDC=$(CURDIR)/flow/lyttelton_amo/func.sdc $(TOP_ECO_SETTINGS) && \
+	  $(TOP_ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_fillcell.odb \
+	    ECO_ROUTED=5_route.odb)
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_STAMPS)/eco $(TOP_COMMON),$(TOP_ORFS_FINAL) do-finish)
 
 # the stock finish step writes no GDS; the merge takes the bank's from its own flow
 .PHONY: top-gds
