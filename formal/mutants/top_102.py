@@ -35,10 +35,12 @@ def arrays():
 # and not busy would have been the victim. So every dirty line and every busy
 # line must be valid. A hit marks a valid line, and a replay marks the line of
 # its pending entry, which is busy until its list is empty. The pending lists are
-# followed with ghost state, which holds the entries on each list, their distance
-# to its end and the length of each list. The writeback, the request queue and
-# the pipeline are left as ports that both copies share, since no invariant
-# needs them.
+# followed with ghost state: which entries are on the free list or on a line's
+# list, each entry's distance to the end of its list, and each line's length.
+# Members that the ghost cannot place are dropped from it rather than proved
+# absent, so that no invariant has to compare every pair of entries. The
+# writeback, the request queue and the pipeline are left as ports that both
+# copies share, since no invariant needs them.
 CHECKS = """
   // functional mode and one fill per fill credit, as the interface requires
   always @* assume (!scan_mode);
@@ -82,28 +84,37 @@ CHECKS = """
   endfunction
 
   // pending table ghost state
-  reg [63:0] listed;
-  reg [63:0] live;
+  reg [63:0] free_member;
+  reg [63:0] list_member;
   reg [63:0][6:0] rank;
   reg [63:0][6:0] length;
   reg [5:0] replay_line;
 
+  // a link drops free members at or above the free count, and a replay drops
+  // the members of its line at or above the replayed entry's rank. Only
+  // duplicates of the entry that leaves can be there, and dropping them keeps
+  // every remaining rank below the count or length.
   always @(posedge core_clk) begin
     for (int e = 0; e < 64; e++) begin
       if (!gold_reset_n_q) begin
-        listed[e] <= 1'b1;
-        live[e] <= 1'b0;
+        free_member[e] <= 1'b1;
+        list_member[e] <= 1'b0;
         rank[e] <= 7'(63 - e);
       end else if (linking && link_entry == 6'(e)) begin
-        listed[e] <= 1'b0;
-        live[e] <= 1'b1;
+        free_member[e] <= 1'b0;
+        list_member[e] <= 1'b1;
         rank[e] <= 7'd0;
-      end else if (linking && live[e] && entry_line[e] == link_line) begin
-        rank[e] <= rank[e] + 7'd1;
       end else if (replaying && pointer == 6'(e)) begin
-        listed[e] <= 1'b1;
-        live[e] <= 1'b0;
+        free_member[e] <= 1'b1;
+        list_member[e] <= 1'b0;
         rank[e] <= free_count;
+      end else begin
+        if (linking && free_member[e] && rank[e] >= free_count)
+          free_member[e] <= 1'b0;
+        if (linking && list_member[e] && entry_line[e] == link_line)
+          rank[e] <= rank[e] + 7'd1;
+        if (replaying && list_member[e] && entry_line[e] == replay_line && rank[e] >= rank[pointer])
+          list_member[e] <= 1'b0;
       end
     end
     for (int l = 0; l < 64; l++) begin
@@ -118,20 +129,17 @@ CHECKS = """
       replay_line <= gold_u_pending_candidate_line;
   end
 
-  wire [63:0] free = listed & ~(linking ? decode(link_entry) : 64'd0);
-  wire [63:0][5:0] list_head;
-  wire [63:0][12:0] counted;
+  wire [63:0][13:0] counted;
   wire [6:0][63:0] line_planes;
   wire [6:0][63:0] rank_planes;
   wire [6:0][63:0] length_planes;
   wire [6:0][63:0] last_planes;
 
   for (genvar i = 0; i < 64; i++) begin : g_plane
-    assign list_head[i] = running && replay_line == 6'(i) ? pointer : list_first[i];
     if (i == 0)
-      assign counted[i] = 13'(length[i]);
+      assign counted[i] = 14'(length[i]);
     else
-      assign counted[i] = counted[i - 1] + 13'(length[i]);
+      assign counted[i] = counted[i - 1] + 14'(length[i]);
     for (genvar b = 0; b < 7; b++) begin : g_bit
       assign line_planes[b][i] = b < 6 && entry_line[i][b % 6];
       assign rank_planes[b][i] = rank[i][b];
@@ -142,6 +150,7 @@ CHECKS = """
 
   wire [63:0] at_pointer = decode(pointer);
   wire [63:0] at_free_head = decode(free_head);
+  wire [63:0] at_link_entry = decode(link_entry);
   wire [63:0] for_replay = decode(replay_line);
   wire [63:0] for_link = decode(link_line);
   wire [63:0] for_fill = decode(fill_line);
@@ -209,29 +218,22 @@ CANDIDATE = """
 """
 
 RUN = """
-  // replay run
+  // replay run, from the list's first entry to its tail
   always @* if (checking && running) begin
-    assert (|(for_replay & busy));
-    assert (|(at_pointer & live) && pick(at_pointer, line_planes) == replay_line);
-    assert (gold_u_pending_run_tail == pick(for_replay, last_planes));
-    assert (!(|(for_replay & (waiting | ready))) && !(filling && fill_line == replay_line));
+    assert (busy[replay_line] && !waiting[replay_line] && !ready[replay_line]);
+    assert (!(filling && fill_line == replay_line));
+    assert (|(at_pointer & list_member) && entry_line[pointer] == replay_line);
+    assert (pick(for_replay, length_planes) != 7'd0);
+    assert (pick(at_pointer, rank_planes) == pick(for_replay, length_planes) - 7'd1);
+    assert (7'(gold_u_pending_run_tail) == pick(for_replay, last_planes));
   end
-"""
-
-REPLAY_LINE = """
-  // the line that a replay marks dirty
-  always @* if (checking && running) assert (entry_line[pointer] == replay_line);
 """
 
 LINK = """
   // link
-  always @* if (checking) begin
-    if (linking) begin
-      assert (!running && |(decode(link_entry) & listed));
-      assert (gold_u_pending_link_fields[14:9] == link_line);
-    end
-    if (starting)
-      assert (pick(for_link, length_planes) == 7'd0);
+  always @* if (checking && linking) begin
+    assert (!running);
+    assert (gold_u_pending_link_fields[14:9] == link_line);
   end
 """
 
@@ -246,83 +248,66 @@ LINK_LINE = """
 """
 
 FREE = """
-  // free list
-  always @* if (checking) begin
-    assert (!(|(listed & live)));
-    assert (counted[63] + 13'(free_count) + 13'(linking) <= 13'd64);
-    if (free_count != 7'd0)
-      assert (|(at_free_head & free) && pick(at_free_head, rank_planes) == free_count - 7'd1);
-  end
-"""
-
-LIST_BUSY = """
-  // a busy line has a list
-  for (genvar l = 0; l < 64; l++) begin : g_list_busy
-    always @* if (checking) begin
-      if (busy[l] && !(starting && link_line == 6'(l)))
-        assert (length[l] != 7'd0);
-      if (length[l] != 7'd0)
-        assert (busy[l]);
-    end
-  end
-"""
-
-LIST_ENDS = """
-  // ends of each list
-  for (genvar l = 0; l < 64; l++) begin : g_list_ends
-    wire [63:0] at_head = decode(list_head[l]);
-    wire [63:0] at_last = decode(list_last[l]);
-
-    always @* if (checking && length[l] != 7'd0) begin
-      assert (|(at_head & live) && pick(at_head, line_planes) == 7'(l) && pick(at_head, rank_planes) == length[l] - 7'd1);
-      assert (|(at_last & live) && pick(at_last, line_planes) == 7'(l) && pick(at_last, rank_planes) == 7'd0);
-    end
-  end
-"""
-
-FREE_ENTRIES = """
-  // entries on the free list
+  // free list, the head at rank free_count - 1
   for (genvar e = 0; e < 64; e++) begin : g_free
     wire [63:0] after = decode(entry_next[e]);
 
-    always @* if (checking && free[e]) begin
-      assert (rank[e] < free_count);
-      if (rank[e] != 7'd0)
-        assert (|(after & free) && pick(after, rank_planes) == rank[e] - 7'd1);
+    always @* if (checking && free_member[e]) begin
+      assert (!list_member[e]);
+      assert (8'(rank[e]) < 8'(free_count) + 8'(linking));
+      if (rank[e] != 7'd0 && rank[e] < free_count)
+        assert (|(after & free_member) && pick(after, rank_planes) == rank[e] - 7'd1);
     end
+  end
+
+  always @* if (checking) begin
+    if (free_count != 7'd0)
+      assert (|(at_free_head & free_member) && pick(at_free_head, rank_planes) == free_count - 7'd1);
+    if (linking)
+      assert (|(at_link_entry & free_member) && pick(at_link_entry, rank_planes) == free_count);
   end
 """
 
-LIVE_ENTRIES = """
-  // entries on the list of a line
-  for (genvar e = 0; e < 64; e++) begin : g_live
+COUNT = """
+  // every entry is free, on a list or being linked
+  always @* if (checking) assert (counted[63] + 14'(free_count) + 14'(linking) == 14'd64);
+"""
+
+LISTS = """
+  // members of a line's list, the tail at rank 0
+  for (genvar e = 0; e < 64; e++) begin : g_member
     wire [63:0] after = decode(entry_next[e]);
     wire [63:0] own = decode(entry_line[e]);
 
-    always @* if (checking && live[e]) begin
+    always @* if (checking && list_member[e]) begin
       assert (rank[e] < pick(own, length_planes));
       if (rank[e] != 7'd0)
-        assert (|(after & live) && pick(after, line_planes) == 7'(entry_line[e]) && pick(after, rank_planes) == rank[e] - 7'd1);
+        assert (|(after & list_member) && pick(after, line_planes) == 7'(entry_line[e]) && pick(after, rank_planes) == rank[e] - 7'd1);
       else
         assert (pick(own, last_planes) == 7'(e));
     end
   end
-"""
 
-RANKS = """
-  // no two entries of one list at the same distance from its end
-  for (genvar e = 0; e < 64; e++) begin : g_rank
-    for (genvar f = e + 1; f < 64; f++) begin : g_other
-      always @* if (checking && (free[e] && free[f] || live[e] && live[f] && entry_line[e] == entry_line[f]))
-        assert (rank[e] != rank[f]);
+  // ends of the list of each busy line
+  for (genvar l = 0; l < 64; l++) begin : g_list
+    wire [63:0] at_first = decode(list_first[l]);
+    wire [63:0] at_last = decode(list_last[l]);
+
+    always @* if (checking) begin
+      if (!busy[l])
+        assert (length[l] == 7'd0);
+      if (busy[l] && !(starting && link_line == 6'(l)) && !(running && replay_line == 6'(l))) begin
+        assert (|(at_first & list_member) && pick(at_first, line_planes) == 7'(l) && pick(at_first, rank_planes) == length[l] - 7'd1);
+        assert (|(at_last & list_member) && pick(at_last, line_planes) == 7'(l) && pick(at_last, rank_planes) == 7'd0);
+      end
     end
   end
+
+  always @* if (checking && starting) assert (pick(for_link, length_planes) == 7'd0);
 """
 
 # each group is an sby task that assumes only the groups it names. The groups
 # that compare tags run on z3, since yices' induction stalls on them.
-CORE = ["fill", "line_state", "candidate", "run", "link", "link_line", "free", "list_busy", "list_ends", "free_entries", "live_entries"]
-
 main(Mutant(
     name="top_102",
     design="amo_bank",
@@ -339,20 +324,16 @@ main(Mutant(
     groups=[
         Group("lookup", LOOKUP, needs=[]),
         Group("tags", TAGS, engine="smtbmc z3", needs=[]),
-        Group("fill", FILL, needs=CORE),
-        Group("line_state", LINE_STATE, needs=["lookup"] + CORE),
         Group("candidate", CANDIDATE, needs=[]),
-        Group("run", RUN, needs=CORE),
-        Group("replay_line", REPLAY_LINE, needs=["run"]),
-        Group("dirty", DIRTY, engine="smtbmc z3", needs=["lookup", "tags", "line_state", "run", "replay_line"]),
-        Group("link", LINK, needs=["lookup"] + CORE),
-        Group("link_line", LINK_LINE, engine="smtbmc z3", needs=["lookup", "tags", "line_state", "run"]),
-        Group("free", FREE, needs=["link", "run", "list_busy", "list_ends", "free_entries", "live_entries"]),
-        Group("list_busy", LIST_BUSY, needs=CORE),
-        Group("list_ends", LIST_ENDS, needs=["run", "link", "link_line", "free", "list_busy", "live_entries"]),
-        Group("free_entries", FREE_ENTRIES, needs=["link", "link_line", "run", "free", "list_busy", "list_ends", "ranks"]),
-        Group("live_entries", LIVE_ENTRIES, needs=["link", "link_line", "run", "free", "list_busy", "list_ends", "ranks"]),
-        Group("ranks", RANKS, needs=["link", "free_entries", "live_entries"]),
+        Group("link", LINK, needs=["candidate"]),
+        Group("count", COUNT, needs=["link", "run"]),
+        Group("free", FREE, needs=["link", "link_line", "count", "lists", "run"]),
+        Group("lists", LISTS, needs=["lookup", "candidate", "link", "link_line", "count", "free", "run"]),
+        Group("run", RUN, needs=["candidate", "line_state", "fill", "link", "link_line", "free", "lists"]),
+        Group("line_state", LINE_STATE, needs=["lookup", "candidate", "fill", "run"]),
+        Group("fill", FILL, needs=["line_state", "run"]),
+        Group("link_line", LINK_LINE, engine="smtbmc z3", needs=["lookup", "tags", "line_state", "run", "link"]),
+        Group("dirty", DIRTY, engine="smtbmc z3", needs=["lookup", "tags", "line_state", "run"]),
     ],
     needs=["line_state", "dirty"],
 ))
