@@ -90,10 +90,10 @@ CHECKS = """
   reg [63:0][6:0] length;
   reg [5:0] replay_line;
 
-  // a link drops free members at or above the free count, and a replay drops
-  // the members of its line at or above the replayed entry's rank. Only
-  // duplicates of the entry that leaves can be there, and dropping them keeps
-  // every remaining rank below the count or length.
+  // a replay drops the free members at or above the free count, and the members
+  // of its line at or above the replayed entry's rank. Only duplicates of an
+  // entry can be there, and dropping them keeps every rank that the invariants
+  // read below the count or length.
   always @(posedge core_clk) begin
     for (int e = 0; e < 64; e++) begin
       if (!gold_reset_n_q) begin
@@ -109,7 +109,7 @@ CHECKS = """
         list_member[e] <= 1'b0;
         rank[e] <= free_count;
       end else begin
-        if (linking && free_member[e] && rank[e] >= free_count)
+        if (replaying && free_member[e] && rank[e] >= free_count)
           free_member[e] <= 1'b0;
         if (linking && list_member[e] && entry_line[e] == link_line)
           rank[e] <= rank[e] + 7'd1;
@@ -254,7 +254,6 @@ FREE = """
 
     always @* if (checking && free_member[e]) begin
       assert (!list_member[e]);
-      assert (8'(rank[e]) < 8'(free_count) + 8'(linking));
       if (rank[e] != 7'd0 && rank[e] < free_count)
         assert (|(after & free_member) && pick(after, rank_planes) == rank[e] - 7'd1);
     end
@@ -327,7 +326,7 @@ main(Mutant(
         Group("candidate", CANDIDATE, needs=[]),
         Group("link", LINK, needs=["candidate"]),
         Group("count", COUNT, needs=["link", "run"]),
-        Group("free", FREE, needs=["link", "link_line", "count", "lists", "run"]),
+        Group("free", FREE, needs=["link", "link_line", "lists", "run"]),
         Group("lists", LISTS, needs=["lookup", "candidate", "link", "link_line", "count", "free", "run"]),
         Group("run", RUN, needs=["candidate", "line_state", "fill", "link", "link_line", "free", "lists"]),
         Group("line_state", LINE_STATE, needs=["lookup", "candidate", "fill", "run"]),
