@@ -91,9 +91,9 @@ CHECKS = """
   reg [5:0] replay_line;
 
   // a replay drops the free members at or above the free count, and the members
-  // of its line at or above the replayed entry's rank. Only duplicates of an
-  // entry can be there, and dropping them keeps every rank that the invariants
-  // read below the count or length.
+  // of its line at or above the replayed entry's rank. No reachable state has
+  // any there, but an induction start may hold duplicate ranks, and dropping
+  // them spares an invariant over every pair of entries.
   always @(posedge core_clk) begin
     for (int e = 0; e < 64; e++) begin
       if (!gold_reset_n_q) begin
