@@ -84,7 +84,7 @@ ir-grid-1, top-clock-1c).
 | one-bank drain | at least 0.99 element per cycle | 1.000 | testbench run test=one_bank |
 | testbench | every run passes | every run passes on the RTL and on the bank's synthesized and final netlists | signoff bench, gatesim (bank-signoff-4) |
 | coverage | 90% of lines and branches | bank 99.4% lines, 99.3% branches; top 99.8% and 99.7% (first pass) | bank-signoff-4, top-signoff-3 |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 and 17, bank 30 and 19; of the five survivors four are proved equivalent, top 102 is not: five of its tasks time out with Yices, Z3 and PDR (open, mutants-6) | bank-signoff-4, mutants-3 |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 and 17, bank 30 and 19; of the five survivors four are proved equivalent, top 102 is not: the RTL gives it no reachable state that differs in functional mode, and its proof's list groups stay undecided (open, mutants-7) | bank-signoff-4, mutants-3, mutants-7 |
 | equivalence | final netlist equal to synthesized and RTL | bank passes; top passed on the first pass | bank-signoff-4, top-signoff-3 |
 
 ## RTL freeze
@@ -182,9 +182,12 @@ Open:
   been run; its figures above are the first pass's.
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
-- Top mutant 102 is neither killed nor proved: five of its seventeen split
-  proof tasks stay undecided with Yices (50 minutes each), Z3 (50 minutes)
-  and PDR (40 minutes, two tasks) (runs/mutants-3.rst to runs/mutants-6.rst).
+- Top mutant 102 is neither killed nor proved. Read from the RTL, no state
+  in functional mode makes it change a victim's write-back, since a line is
+  never busy or dirty while invalid, so no bench case was added; its proof's
+  pending-list groups, restated without pairwise rank comparisons, stay
+  undecided with Yices after 10 to 20 minutes each (runs/mutants-7.rst; the
+  earlier form's five tasks also with Z3 and PDR, runs/mutants-6.rst).
 - The production ECO's electrical check: the four register-file
   clock-balance buffers (`macro_delay_*`) drive their clock pins at 161.8 to
   164.1 ps at the slow corner against the prod's 140 ps; the timer counts
