@@ -166,9 +166,13 @@ Open:
   to 6 ps that flat timing loses inside a block (bank-signoff-13).
 - The bank's rebuild with BUFx8 register-file clock chains, hold swaps under
   8 ps and a fresh global route after the hold repair reached global route
-  with setup +17 ps, hold +6 ps and no overflow, but its detailed route had
-  not ended when the run was stopped (2 violations after round 12,
-  runs/bank-route-17.rst). The bank figures above are bank-route-16's.
+  with setup +17 ps, hold +6 ps and no overflow. Its detailed route ran to
+  its cap of 21 rounds in 5 h 8 min and left one short of a clock-gate
+  output to VSS (runs/bank-route-18.rst), which the stage's second route
+  takes up. The bank figures above are bank-route-16's.
+- The top's routed database now gets the bank's last repair (Vt swaps on
+  failing setup and hold paths and on slew misses, every wire kept) before
+  its final step; that stage has not run yet.
 - The top: the register-path change after freeze (dafaa0b) and the bank's
   new clock chains and global route need a new build of both levels, which
   is under way and has not reached a routed top. On the frozen RTL its tree step now repairs hold in a
