@@ -17,7 +17,33 @@ if {$markers > 0} {
     -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_fix.log]
   append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  log_cmd detailed_route {*}$arguments
+  # A router started on a routed database can stop in its first round with DRT-1231 on a pin that it
+  # reached before (bank-route-18: a scan enable pin, whose access the pin_access command alone finds).
+  # The wires of that pin's net are removed and the route is started again over the net's guides.
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+      error $message
+    }
+    foreach {line name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 992 "pin $name not found"
+      }
+      set net [$iterm getNet]
+      utl::info FLW 993 "removing the wires of [$net getName] for $name"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   set left [expr {[file exists $fixed] ? [regexp -all {violation type} [read [open $fixed]]] : 0}]
   utl::info FLW 991 "the second route left $left markers"
 }
