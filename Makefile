@@ -72,13 +72,11 @@ bank-route: bank-grt
 	  $(BANK_ORFS) NUM_CORES=$(BANK_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    DETAILED_ROUTE_END_ITERATION=$(BANK_DRT_ITERATIONS) MAX_REPAIR_ANTENNAS_ITER_DRT=1)
 
-# a second detailed route where the first left markers (flow/amo_bank/route_fix.tcl)
-BANK_ROUTE_FIX_ITERATIONS ?= 3
+# recorded mends of the markers that the detailed route left (flow/amo_bank/route_fix.tcl)
 .PHONY: bank-route-fix
 bank-route-fix: bank-route
-	$(call stage,route-fix,$(BANK_STAMPS)/route $(BANK_COMMON) flow/amo_bank/route_fix.tcl,\
-	  $(BANK_ORFS) run NUM_CORES=$(BANK_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/amo_bank/route_fix.tcl RUN_LOG_NAME_STEM=5_3_route_fix \
-	    ROUTE_FIX_ITERATIONS=$(BANK_ROUTE_FIX_ITERATIONS))
+	$(call stage,route-fix,$(BANK_STAMPS)/route $(BANK_COMMON) flow/amo_bank/route_fix.tcl flow/amo_bank/route_mends.tcl flow/amo_bank/wire_edit.tcl,\
+	  $(BANK_ORFS) run NUM_CORES=$(BANK_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/amo_bank/route_fix.tcl RUN_LOG_NAME_STEM=5_3_route_fix)
 
 # The repair of transition and capacitance on the routed database (flow/eco/base_route.tcl): nets
 # over the functional limits, on parasitics extracted from the routed wires, get buffers, and the block is

@@ -1,53 +1,70 @@
-# A second detailed route on the router's database where its rounds stopped gaining with markers left
-# (bank-route-10: 17, 10, 9 and 9 over the last four rounds, among them a short of a signal to VSS on M3).
-# A router started anew on a routed database rips up and routes again round its markers, with its
-# first round's wider reach. Without markers the database passes through as it is.
+# Mends of the markers that the detailed route leaves, on the router's database.
+#
+# A second detailed route is no remedy on this block: the router, started on a routed database,
+# routes every net again from its first round (bank-route-18's second route: a full first round at
+# the pace of the first route, then DRT-1231 on pins that the first route had reached), which is
+# hours for one marker. Each marker left is mended instead by a recorded edit of one net's wire
+# (flow/amo_bank/route_mends.tcl): points of the wire move to a free track and the wire is written
+# again path by path. The router's own checker then runs on a window round each marker after the
+# mends. A marker without a recorded mend stops the stage. Without markers the database
+# passes through as it is; the sign-off's routing and layout checks judge the whole block.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+# the recorded mends, and the database written; both may be named otherwise for a trial of the stage
+set mends_file [expr {[info exists ::env(ROUTE_MENDS)] ? $::env(ROUTE_MENDS) \
+  : [file join [file dirname [info script]] route_mends.tcl]}]
+set written [expr {[info exists ::env(ROUTE_FIX_ODB)] ? $::env(ROUTE_FIX_ODB) : "5_3_fix.odb"}]
+source $mends_file
+source [file join [file dirname [info script]] wire_edit.tcl]
+
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $report]} {
   utl::error FLW 989 "no report of the detailed route: $report"
 }
-set markers [regexp -all {violation type} [read [open $report]]]
-utl::info FLW 990 "the detailed route left $markers markers"
+set markers [wire_edit::read_markers $report]
+utl::info FLW 990 "the detailed route left [llength $markers] markers"
 set fixed $::env(REPORTS_DIR)/5_route_fix_drc.rpt
 file delete -force $fixed
-if {$markers > 0} {
-  set arguments [list -droute_end_iter $::env(ROUTE_FIX_ITERATIONS) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_fix.log]
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  # A router started on a routed database can stop in its first round with DRT-1231 on a pin that it
-  # reached before (bank-route-18: a scan enable pin, whose access the pin_access command alone finds).
-  # The wires of that pin's net are removed and the route is started again over the net's guides.
+
+if {[llength $markers] > 0} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach marker $markers {
+    if {![dict exists $::route_mends $marker]} {
+      utl::error FLW 994 "no recorded mend for the marker: $marker"
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
-      error $message
+    set mend [dict get $::route_mends $marker]
+    set net [$block findNet [dict get $mend net]]
+    if {$net eq "NULL"} {
+      utl::error FLW 995 "net of a mend not found: [dict get $mend net]"
     }
-    foreach {line name} $pins {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 992 "pin $name not found"
-      }
-      set net [$iterm getNet]
-      utl::info FLW 993 "removing the wires of [$net getName] for $name"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set moved [wire_edit::move_points $net [dict get $mend moves]]
+    utl::info FLW 996 "mended [dict get $mend net]: $moved points moved"
+    # The router's checker, run alone, marks false spacing and end-of-line markers along the edges of
+    # its own tiles (630 markers over the whole of bank-route-18's database, where the router's last
+    # round left one), and a second run in one session reads the wires as the first found them; so it
+    # runs once, after the mend, on a window of 1.5 um round the marker, where it must find nothing.
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> x0 y0 x1 y1]} {
+      utl::error FLW 988 "no box in the marker: $marker"
     }
+    lappend windows [list [expr {round(($x0 - 1.5) * $dbu)}] [expr {round(($y0 - 1.5) * $dbu)}] \
+      [expr {round(($x1 + 1.5) * $dbu)}] [expr {round(($y1 + 1.5) * $dbu)}]]
   }
-  set left [expr {[file exists $fixed] ? [regexp -all {violation type} [read [open $fixed]]] : 0}]
-  utl::info FLW 991 "the second route left $left markers"
+  foreach window $windows {
+    file delete -force $fixed
+    drt::check_drc -box $window -output_file $fixed
+    if {![file exists $fixed]} {
+      utl::error FLW 997 "the checker wrote no report for the window $window"
+    }
+    set after [wire_edit::read_markers $fixed]
+    if {[llength $after] > 0} {
+      utl::error FLW 998 "[llength $after] markers in the window $window after the mends: $after"
+    }
+    utl::info FLW 991 "no marker in the window $window after the mends"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_3_fix.odb
+orfs_write_db $::env(RESULTS_DIR)/$written
