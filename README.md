@@ -168,10 +168,12 @@ Open:
   8 ps and a fresh global route after the hold repair reached global route
   with setup +17 ps, hold +6 ps and no overflow. Its detailed route ran to
   its cap of 21 rounds in 5 h 8 min and left one short of a clock-gate
-  output to VSS (runs/bank-route-18.rst). The stage's second route, which
-  takes such markers up, stopped on a pin without access point (DRT-1231)
-  and now removes that net's wires and starts again; its end is not
-  recorded. The bank figures above are bank-route-16's.
+  output to VSS (runs/bank-route-18.rst). A second detailed route on the
+  routed database routed every net again and stopped on pins without
+  access point (DRT-1231), so the stage after the route now mends each
+  marker by a recorded edit of one net's wire and checks a window round it
+  with the router's checker (route-fix-1). The bank figures above are
+  bank-route-16's.
 - The top's routed database now gets the bank's last repair (Vt swaps on
   failing setup and hold paths and on slew misses, every wire kept) before
   its final step; that stage has not run yet.
