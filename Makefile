@@ -89,6 +89,10 @@ BANK_ECO_SLEW_MARGIN ?= 10
 # a net over the limit on its routed wires is split into groups of loads, each behind a buffer
 BANK_ECO_SPLIT_LOADS ?= 12
 BANK_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_SL
+# Whether a miss on the routed wires buys a second route of the whole block. The detailed route took
+# 5 h 8 min at 12 threads on this machine (bank-route-18), so the misses (9 pins on route-fix-1's
+# database) are left to the last repair's driver swaps and judged by the sign-off's electrical check.
+BANK_ECO_REROUTE ?= 0
 .PHONY: bank-eco-route
 bank-eco-route: bank-route-fix
 	$(call stage,eco-route,$(BANK_STAMPS)/route-fix $(BANK_COMMON) flow/eco/base_route.tcl flow/eco/route.tcl flow/eco/common.tcl flow/lib/split.tcl,\
@@ -96,7 +100,7 @@ bank-eco-route: bank-route-fix
 	    RUN_LOG_NAME_STEM=5_3_eco_route ECO_BASE_START=5_3_fix.odb ECO_ROUTED=5_3_eco_route.odb \
 	    ECO_BASE_SDC=$(CURDIR)/flow/amo_bank/func.sdc ECO_DRT_ITERATIONS=$(BANK_DRT_ITERATIONS) \
 	    ECO_SLEW_MARGIN=$(BANK_ECO_SLEW_MARGIN) ECO_SPLIT_LOADS=$(BANK_ECO_SPLIT_LOADS) \
-	    ECO_SPLIT_BUFFER=$(BANK_ECO_SPLIT_BUFFER))
+	    ECO_SPLIT_BUFFER=$(BANK_ECO_SPLIT_BUFFER) ECO_REROUTE=$(BANK_ECO_REROUTE))
 
 # The last repair on the routed database (flow/eco/base.tcl), with parasitics extracted at both corners:
 # cells on failing setup paths swap to a faster Vt of the same footprint, 10 ps past zero for what flat

@@ -25,11 +25,17 @@ proc electrical_misses {} {
 }
 set misses [electrical_misses]
 puts "eco electrical start: $misses pins over a transition or capacitance limit"
-if {$misses == 0} {
+# With ECO_REROUTE at 0 the stage does not route the block again: the misses are reported and left to
+# the last repair's driver swaps (flow/eco/base.tcl), and the routed database passes unchanged.
+if {$misses > 0 && [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  utl::warn FLW 978 "$misses pins over a limit left to the driver swaps of the last repair; no second route"
+}
+if {$misses == 0 || ([info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == 0)} {
   # The start's file is copied and not written from this session: the extraction rewrites the wires in
   # memory (38,501 of 38,505 nets of bank-route-15, _00017_ from 73 shapes to 14), and a database written
   # after it gave sign-off 15,528 M2 minimum-area markers on a route that had left none (probe rcx).
-  utl::info FLW 989 "no pin over an electrical limit: the routed database passes unchanged"
+  utl::info FLW 989 "$misses pins over an electrical limit: the routed database passes unchanged"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_BASE_START) $::env(RESULTS_DIR)/$::env(ECO_ROUTED)
 } else {
   # buffers and resizing on the data nets, the clock tree frozen
