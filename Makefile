@@ -89,10 +89,11 @@ BANK_ECO_SLEW_MARGIN ?= 10
 # a net over the limit on its routed wires is split into groups of loads, each behind a buffer
 BANK_ECO_SPLIT_LOADS ?= 12
 BANK_ECO_SPLIT_BUFFER ?= BUFx4f_ASAP7_75t_SL
-# Whether a miss on the routed wires buys a second route of the whole block. The detailed route took
-# 5 h 8 min at 12 threads on this machine (bank-route-18), so the misses (9 pins on route-fix-1's
-# database) are left to the last repair's driver swaps and judged by the sign-off's electrical check.
-BANK_ECO_REROUTE ?= 0
+# Whether a miss on the routed wires buys a second route of the whole block (about the detailed route's
+# 5 h 8 min at 12 threads, bank-route-18). At 0 the misses are left to the last repair's driver swaps:
+# on route-fix-1's database these took 9 pins to 2, and the bank's sign-off failed its electrical check
+# on those 2 (bank-signoff-14), so the repair with buffers and the second route stay on.
+BANK_ECO_REROUTE ?= 1
 .PHONY: bank-eco-route
 bank-eco-route: bank-route-fix
 	$(call stage,eco-route,$(BANK_STAMPS)/route-fix $(BANK_COMMON) flow/eco/base_route.tcl flow/eco/route.tcl flow/eco/common.tcl flow/lib/split.tcl,\
