@@ -1,5 +1,5 @@
 bank-signoff-14: the bank on route-fix-1, with its misses left to Vt swaps
-=========================================================================
+==========================================================================
 
 The bank of bank-route-18 after its mend (route-fix-1) was taken to GDS with
 ``make bank-views`` and ``make bank-gds`` at commit 46e01d9, where the routed
