@@ -141,3 +141,4 @@ top-place-15,2026-12-24,lyttelton_amo,placement,-0.000,-0.00,-0.063,,,9165.8,642
 bank-route-18,2026-12-25,amo_bank,detailed route (bank-route-17 stamps),0.017,0.00,0.006,0 gcells,1,6158.2,39413,57.8,6e2f3af,detailed route at 12 threads to its cap of 21 rounds in 5 h 8 min: 22182 5337 4446 551 144 35 23 22 22 3 3 2 2 then 1 for rounds 13 to 20 (a short of a clock-gate output to VSS on M3); timing figures are the global route's; the second route and later stages follow (runs/bank-route-18.rst)
 route-fix-1,2026-12-25,amo_bank,route mend (bank-route-18),,,,,0,,,,1224b9b,recorded mend of the one M3 short (clock-gate output of tag 55 to a VSS via-stack pad): 6 points of the wire one track east; router checker on a 1.5 um window after the mend: 0 markers; a bad mend (two tracks east) stopped the stage with 7 markers; runs/bank-route-18.rst
 bank-signoff-14,2026-12-25,amo_bank,sign-off (17 checks then stopped; routing and drc alone),0.0102,0,0.0088,,0,6158.2,39413,,46e01d9,route-fix-1's database with its routed misses left to Vt swaps (9 pins to 2): electrical FAIL on place6619/A 238.3 ps and hold9875/A 219.9 ps at the slow corner; routing PASS (the mend agrees); drc PASS; grid OPEN tool row; setup +10.2 ps hold +8.8 ps; runs/bank-signoff-14.rst
+top-place-16,2026-12-25,lyttelton_amo,placement,-0.000,-0.00,-0.063,,,9165.8,64205,69.7,46e01d9,floorplan and placement again on bank-route-18's abstract (the bank LEF changed at its views): the same figures as top-place-15; the tree step was stopped at its start to wait for the bank's second route

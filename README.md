@@ -24,7 +24,7 @@ own logic; the other pictures are in `runs/`.
 Figures are from the runs named, at the commit given in `runs/runs.csv` and
 `runs/signoff.csv`; the register files have typical-only Liberty, so every
 timing figure that includes them is an estimate. Nothing is signed off. The
-bank's latest build is bank-route-16 (commit e17de1f): its global route
+bank's last build with a whole sign-off run is bank-route-16 (commit e17de1f): its global route
 repairs slew to 110 ps and splits nets of many loads, both the slow ones and
 those on setup paths under the repair's margin, into load groups before the
 detailed route, which then ended clean after fourteen rounds (2 h 3 min at 12
@@ -42,7 +42,16 @@ the pending row of an earlier base's setup miss still stood on its slack
 check, a row now removed. Its electrical check stays open on the four
 register-file clock-balance buffers of the frozen clock tree (161.8 to 164.1
 ps against 140), which the timer counts as data pins, and grid and ir are the
-base's 'tool:' rows. The top has been rebuilt on the new bank to global
+base's 'tool:' rows. The bank's current build, bank-route-18 (BUFx8
+register-file clock chains, hold swaps under 8 ps, a fresh global route after
+the hold repair), took 5 h 8 min to route and left one M3 short, which a
+recorded edit of that net's wire mends (route-fix-1). With its 9 routed slew
+misses left to Vt swaps, 2 pins stayed over 200 ps: sign-off failed its
+electrical check while routing, DRC, LVS and slack (setup +10.2 ps, hold
++8.8 ps) passed (bank-signoff-14, 17 checks and then stopped). The routed
+repair with buffers and a second route of the whole block is therefore on,
+and has no record yet. The table's bank rows stay bank-route-16's, the last
+bank build with a whole sign-off run. The top has been rebuilt on the new bank to global
 route (top-grt-17): its tree step now repairs hold in a command of its own,
 and global route left no overflow, hold +6 ps and setup -11 ps (against -47
 ps and 3.5 hours of global route on top-grt-15), and its detailed route
@@ -59,7 +68,7 @@ ir-grid-1, top-clock-1c).
 | hold, bank | met at every corner | passes at every corner, worst +4.1 ps at the fast corner (the low end of the 4 to 6 ps that flat timing loses in a block) | bank-signoff-13 |
 | routing, bank | no violation | none after fourteen rounds of one detailed route, sign-off routing passes | bank-route-16, bank-signoff-13 |
 | DRC and LVS, bank | clean | both pass | bank-signoff-13 |
-| slew, bank | 200 ps | no pin over at any corner (passes), global route repairing to 110 ps and splitting 73 nets of many loads into load groups | bank-signoff-13, bank-route-16 |
+| slew, bank | 200 ps | no pin over at any corner (passes), global route repairing to 110 ps and splitting 73 nets of many loads into load groups; on the current build with its routed misses left to Vt swaps, 238.3 and 219.9 ps on two pins at the slow corner (fails) | bank-signoff-13, bank-route-16, bank-signoff-14 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`; it passes once a layer lies above the M5 pin straps, grid-probe-1); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
 | bank skew | at most 80 ps | 63.2 ps slow, 49.7 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r18 |
@@ -172,14 +181,22 @@ Open:
   routed database routed every net again and stopped on pins without
   access point (DRT-1231), so the stage after the route now mends each
   marker by a recorded edit of one net's wire and checks a window round it
-  with the router's checker (route-fix-1). The bank figures above are
-  bank-route-16's.
+  with the router's checker (route-fix-1); sign-off's routing and drc pass
+  on the mended wire. The mended clock wire keeps M3's spacing but lies
+  3 nm inside its non-default rule's 36 nm from a VSS pad. The routed
+  repair left 2 pins over the 200 ps limit with Vt swaps alone
+  (bank-signoff-14); its repair with buffers and second route of the whole
+  block was started and has no record, and any marker that route leaves
+  has no mend yet. The bank figures above are bank-route-16's.
 - The top's routed database now gets the bank's last repair (Vt swaps on
   failing setup and hold paths and on slew misses, every wire kept) before
   its final step; that stage has not run yet.
 - The top: the register-path change after freeze (dafaa0b) and the bank's
   new clock chains and global route need a new build of both levels, which
-  is under way and has not reached a routed top. On the frozen RTL its tree step now repairs hold in a
+  is under way and has not reached a routed top. It was placed again on
+  bank-route-18's abstract with the same figures as top-place-15
+  (top-place-16); its tree step waits for the bank's views after the second
+  route. On the frozen RTL its tree step now repairs hold in a
   command of its own (runs/top-cts-probe-1.rst: the port registers need
   about 64 ps from a port at the fast corner, since the 5% derates apply to
   the clock paths that they do not share with the port budgets' reference
