@@ -103,6 +103,13 @@ bank-eco-route: bank-route-fix
 	    ECO_SLEW_MARGIN=$(BANK_ECO_SLEW_MARGIN) ECO_SPLIT_LOADS=$(BANK_ECO_SPLIT_LOADS) \
 	    ECO_SPLIT_BUFFER=$(BANK_ECO_SPLIT_BUFFER) ECO_REROUTE=$(BANK_ECO_REROUTE))
 
+# recorded mends of the markers that the routed repair's second route left (flow/amo_bank/eco_route_fix.tcl);
+# without that route the database is copied
+.PHONY: bank-eco-route-fix
+bank-eco-route-fix: bank-eco-route
+	$(call stage,eco-route-fix,$(BANK_STAMPS)/eco-route $(BANK_COMMON) flow/amo_bank/eco_route_fix.tcl flow/amo_bank/eco_route_mends.tcl flow/amo_bank/mend.tcl flow/amo_bank/wire_edit.tcl,\
+	  $(BANK_ORFS) run NUM_CORES=$(BANK_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/amo_bank/eco_route_fix.tcl RUN_LOG_NAME_STEM=5_3_eco_route_fix)
+
 # The last repair on the routed database (flow/eco/base.tcl), with parasitics extracted at both corners:
 # cells on failing setup paths swap to a faster Vt of the same footprint, 10 ps past zero for what flat
 # timing loses inside a block, so that the routed wires stay as they are. One session chooses the swaps
@@ -111,11 +118,11 @@ bank-eco-route: bank-route-fix
 # hold inside a block reads 4 to 6 ps worse in flat timing than alone, and bank-signoff-13 met by 4.1 ps.
 BANK_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_SETUP_ROUNDS=20 ECO_HOLD_SWAP_MARGIN=8 ECO_HOLD_SWAP_ROUNDS=10
 .PHONY: bank-eco
-bank-eco: bank-eco-route
-	$(call stage,eco,$(BANK_STAMPS)/eco-route $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl flow/lib/split.tcl,\
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_eco_route.odb ECO_BASE_SDC=$(CURDIR)/flow/amo_bank/func.sdc \
+bank-eco: bank-eco-route-fix
+	$(call stage,eco,$(BANK_STAMPS)/eco-route-fix $(BANK_COMMON) flow/eco/base.tcl flow/eco/common.tcl flow/eco/swap.tcl flow/lib/split.tcl,\
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/base.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_BASE_START=5_3_eco_route_fixed.odb ECO_BASE_SDC=$(CURDIR)/flow/amo_bank/func.sdc \
 	    $(BANK_ECO_SETTINGS) && \
-	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_eco_route.odb \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap ECO_BASE_START=5_3_eco_route_fixed.odb \
 	    ECO_ROUTED=5_route.odb)
 
 # OpenROAD's power-grid analysis marks every rail of this floorplan unconnected once the register
