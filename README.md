@@ -186,8 +186,9 @@ Open:
   3 nm inside its non-default rule's 36 nm from a VSS pad. The routed
   repair left 2 pins over the 200 ps limit with Vt swaps alone
   (bank-signoff-14); its repair with buffers and second route of the whole
-  block was started and has no record, and any marker that route leaves
-  has no mend yet. The bank figures above are bank-route-16's.
+  block was started and has no record; a stage after it mends the markers
+  that it leaves in the same way, and stops on any marker without a
+  recorded mend. The bank figures above are bank-route-16's.
 - The top's routed database now gets the bank's last repair (Vt swaps on
   failing setup and hold paths and on slew misses, every wire kept) before
   its final step; that stage has not run yet.
