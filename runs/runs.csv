@@ -143,3 +143,5 @@ route-fix-1,2026-12-25,amo_bank,route mend (bank-route-18),,,,,0,,,,1224b9b,reco
 bank-signoff-14,2026-12-25,amo_bank,sign-off (17 checks then stopped; routing and drc alone),0.0102,0,0.0088,,0,6158.2,39413,,46e01d9,route-fix-1's database with its routed misses left to Vt swaps (9 pins to 2): electrical FAIL on place6619/A 238.3 ps and hold9875/A 219.9 ps at the slow corner; routing PASS (the mend agrees); drc PASS; grid OPEN tool row; setup +10.2 ps hold +8.8 ps; runs/bank-signoff-14.rst
 top-place-16,2026-12-25,lyttelton_amo,placement,-0.000,-0.00,-0.063,,,9165.8,64205,69.7,46e01d9,floorplan and placement again on bank-route-18's abstract (the bank LEF changed at its views): the same figures as top-place-15; the tree step was stopped at its start to wait for the bank's second route
 drt-incr-probe-1,2026-12-25,example,detailed route after a repair (the flow's gcd example),,,,,,,,,7d4e8f9,the router assigns tracks to every guide and runs every round over the die after repair_design's 12 buffers, in a fresh session and after a route in the same session alike: a repair with buffers costs a route of the whole block; runs/drt-incr-probe-1.rst
+bank-route-19,2026-12-25,amo_bank,detailed route and mend (clean build; new machine),0.017,0.00,0.006,0 gcells,0,6158.2,39413,57.8,6d514e6,every figure repeats bank-route-18: 21 rounds in 2 h 2 min at 12 threads (5 h 8 min there) with the same counts and the same M3 short; the recorded mend applied unchanged; timing figures are the global route's
+top-place-17,2026-12-25,lyttelton_amo,placement (pin order by name),0.000,0.00,-0.068,,,7863.2,54680,68.9,6d514e6,two runs before the fix gave 64994 and 64093 cells (the AXI pins sorted by the timer's handles); after it two runs gave the same database at every step; global placement reverted to its snapshot at overflow 0.184 and placement's repair inserted 1880 buffers (12285 before)

@@ -118,9 +118,8 @@ set_io_pin_constraint -pin_names $west -region left:$spine_range -group -order
 # completions, register port and scan exit on the east edge, beside the tracker and the register block
 set east [concat [bus_ports cpl_valid] [bus_ports cpl_ready] [bus_ports cpl_status] [bus_ports cpl_id] \
   [bus_ports reg_clk_phase] [bus_ports reg_rst_n]]
-foreach port [lsort [get_ports axi_*]] {
-  lappend east [get_name $port]
-}
+# sorted by name, since the timer's port handles sort differently from run to run
+lappend east {*}[lsort -dictionary [lmap port [get_ports axi_*] {get_name $port}]]
 set east [concat $east [bus_ports scan_out]]
 set_io_pin_constraint -pin_names $east -region right:$spine_range -group -order
 
