@@ -261,7 +261,7 @@ def run(command, log, cwd, timeout=None):
         return subprocess.run(command, cwd=cwd, stdout=output, stderr=subprocess.STDOUT, timeout=timeout).returncode
 
 
-def prove(mutant, arguments):
+def prepare(mutant, arguments):
     with open(os.path.join(ROOT, "designs", mutant.design + ".json")) as source:
         design = json.load(source)
     suffix = ("_bad" if arguments.bad else "") + (f"_bmc{arguments.bmc}" if arguments.bmc else "")
@@ -278,10 +278,18 @@ def prove(mutant, arguments):
             output.write(prepare_script(design, files, side, mutant))
         if run(["yosys", "-q", "-l", f"prepare_{side}.log", "-s", script], os.path.join(work, f"prepare_{side}.out"), work) != 0:
             print(f"{mutant.name}: ERROR preparing the {side} copy, see {work}/prepare_{side}.log")
-            return False
+            return None
 
     gold = read_ports(os.path.join(work, "gold.il"), "gold")
     gate = read_ports(os.path.join(work, "gate.il"), "gate")
+    return design, work, start, gold, gate
+
+
+def prove(mutant, arguments):
+    prepared = prepare(mutant, arguments)
+    if prepared is None:
+        return False
+    design, work, start, gold, gate = prepared
 
     text, asserted, own, includes = wrapper(design, mutant, gold, gate)
     with open(os.path.join(work, "miter.v"), "w") as output:
@@ -402,18 +410,18 @@ miter.v
 {files}"""
 
 
-def main(mutant):
+def main(mutant, proof=None):
     parser = argparse.ArgumentParser(description=f"sequential equivalence of mutant {mutant.name}")
     parser.add_argument("--work", default=os.environ.get("MUTANTS_WORK", os.path.join(ROOT, "build", "mutants_proofs")))
     parser.add_argument("--bad", action="store_true", help="prove a visible mutant of the same signal instead, which must fail")
     parser.add_argument("--bmc", type=int, default=0, metavar="DEPTH",
                         help="search for a failing assert within DEPTH steps of reset instead of proving")
     parser.add_argument("--task", action="append", default=[], help="run only this task of a split proof, which then proves nothing")
-    parser.add_argument("--jobs", type=int, default=1, help="tasks run at once")
+    parser.add_argument("--jobs", type=int, default=1, help="tasks run at once, one process each")
     parser.add_argument("--timeout", type=int, help="seconds for each task in place of the mutant's own")
     parser.add_argument("--engine", help="sby engine line for every task in place of the tasks' own, such as 'smtbmc z3' or 'abc pdr'")
     arguments = parser.parse_args()
     if arguments.timeout:
         mutant.timeout = arguments.timeout
-    proved = prove(mutant, arguments)
+    proved = (proof or prove)(mutant, arguments)
     sys.exit(0 if proved else 1)

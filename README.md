@@ -93,7 +93,7 @@ ir-grid-1, top-clock-1c).
 | one-bank drain | at least 0.99 element per cycle | 1.000 | testbench run test=one_bank |
 | testbench | every run passes | every run passes on the RTL and on the bank's synthesized and final netlists | signoff bench, gatesim (bank-signoff-4) |
 | coverage | 90% of lines and branches | bank 99.4% lines, 99.3% branches; top 99.8% and 99.7% (first pass) | bank-signoff-4, top-signoff-3 |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 and 17, bank 30 and 19; of the five survivors four are proved equivalent, top 102 is not: the RTL gives it no reachable state that differs in functional mode, and its proof's list groups stay undecided (open, mutants-7) | bank-signoff-4, mutants-3, mutants-7 |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 and 17, bank 30 and 19; the five survivors are proved equivalent in functional mode, top 102 on the assumption that a bank gets at most one fill for each fill credit, which the top's fill stage keeps by the reading of its RTL in mutants-7 (not proved) | bank-signoff-4, mutants-3, mutants-8 |
 | equivalence | final netlist equal to synthesized and RTL | bank passes; top passed on the first pass | bank-signoff-4, top-signoff-3 |
 
 ## RTL freeze
@@ -137,8 +137,8 @@ Closed in closure so far:
   against 168/153/143 on the stock tree).
 - The spine is 90 um, with which the top's global route left no overflow on
   the new bank outline (trial top-fp-1, against 274 gcells at 70.2 um).
-- Four of the five mutant survivors are proved equivalent by sequential
-  miters (`make mutants-proofs`, runs/mutants-3.rst).
+- The five mutant survivors are proved equivalent by sequential miters
+  (`make mutants-proofs`, runs/mutants-3.rst and runs/mutants-8.rst).
 - The production ECO is scripted (`flow/eco.mk`, `signoff/*_prod.toml`); its
   size on the first pass is in runs/eco-size-1.rst.
 
@@ -208,12 +208,9 @@ Open:
   been run; its figures above are the first pass's.
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
-- Top mutant 102 is neither killed nor proved. Read from the RTL, no state
-  in functional mode makes it change a victim's write-back, since a line is
-  never busy or dirty while invalid, so no bench case was added; its proof's
-  pending-list groups, restated without pairwise rank comparisons, stay
-  undecided with Yices after 10 to 20 minutes each (runs/mutants-7.rst; the
-  earlier form's five tasks also with Z3 and PDR, runs/mutants-6.rst).
+- Top mutant 102's proof assumes at most one fill for each fill credit at
+  the bank's fill port. The top's fill stage keeps that rule by a reading of
+  its RTL (runs/mutants-7.rst), which no proof or assertion checks.
 - The production ECO's electrical check: the four register-file
   clock-balance buffers (`macro_delay_*`) drive their clock pins at 161.8 to
   164.1 ps at the slow corner against the prod's 140 ps; the timer counts
