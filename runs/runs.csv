@@ -146,3 +146,4 @@ drt-incr-probe-1,2026-12-25,example,detailed route after a repair (the flow's gc
 bank-route-19,2026-12-25,amo_bank,detailed route and mend (clean build; new machine),0.017,0.00,0.006,0 gcells,0,6158.2,39413,57.8,6d514e6,every figure repeats bank-route-18: 21 rounds in 2 h 2 min at 12 threads (5 h 8 min there) with the same counts and the same M3 short; the recorded mend applied unchanged; timing figures are the global route's
 top-place-17,2026-12-25,lyttelton_amo,placement (pin order by name),0.000,0.00,-0.068,,,7863.2,54680,68.9,6d514e6,two runs before the fix gave 64994 and 64093 cells (the AXI pins sorted by the timer's handles); after it two runs gave the same database at every step; global placement reverted to its snapshot at overflow 0.184 and placement's repair inserted 1880 buffers (12285 before)
 mutants-8,2026-12-25,lyttelton_amo,formal (top 102; split into 216 tasks),,,,,,,,,6d514e6,PROVED: 216 sby tasks PASS by induction at depth 1 (Yices; Z3 for three groups) in 2699 s at 2 processes; assumes scan_mode low and one fill per fill credit at the bank; --bad equality UNKNOWN (not proved) and a turned list assert FAIL from reset in 19 s
+fill-credit-1,2026-12-25,lyttelton_amo,formal (fill stage credit rule),,,,,,,,,30289bc,PASS by abc pdr in 1 s and by k-induction at depth 4 (yices) for all 8 banks; --bad (no credit check) FAIL at step 7; assumes the bank's one fill_credit pulse per fill (top_102's fill-group assert); top and bank wiring matched as text

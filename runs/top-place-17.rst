@@ -47,6 +47,8 @@ the second run before the fix), 106.6 um at most::
     [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
     [WARNING GPL-0999] Revert to iter:  312 overflow: 0.184 HPWL: 1599617270
 
+``runs/top-place-17.png`` shows the placement density after the fix.
+
 Not checked
 -----------
 

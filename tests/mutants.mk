@@ -1,4 +1,5 @@
-# sequential equivalence proofs of the mutants that no bench run can see
+# sequential equivalence proofs of the mutants that no bench run can see, and the fill stage's
+# credit rule that top_102 assumes at the bank
 .PHONY: mutants-proofs mutants-proofs-bad
 
 MUTANTS_WORK ?= build/mutants_proofs
@@ -12,6 +13,7 @@ mutants-proofs:
 	for proof in $(MUTANTS_PROOFS); do \
 	  python3 formal/mutants/$$proof.py --jobs $(MUTANTS_JOBS) --work $(MUTANTS_WORK) || failed=1; \
 	done; \
+	python3 formal/fill_credit.py --work $(MUTANTS_WORK) || failed=1; \
 	test $$failed -eq 0
 
 # the same proofs on a visible mutant of the same signal, each of which must fail
@@ -22,4 +24,7 @@ mutants-proofs-bad:
 	    echo "$$proof: a visible mutant was proved equal"; failed=1; \
 	  fi; \
 	done; \
+	if python3 formal/fill_credit.py --bad --depth 10 --work $(MUTANTS_WORK); then \
+	  echo "fill_credit: the stage without its credit check was proved"; failed=1; \
+	fi; \
 	test $$failed -eq 0

@@ -93,7 +93,7 @@ ir-grid-1, top-clock-1c).
 | one-bank drain | at least 0.99 element per cycle | 1.000 | testbench run test=one_bank |
 | testbench | every run passes | every run passes on the RTL and on the bank's synthesized and final netlists | signoff bench, gatesim (bank-signoff-4) |
 | coverage | 90% of lines and branches | bank 99.4% lines, 99.3% branches; top 99.8% and 99.7% (first pass) | bank-signoff-4, top-signoff-3 |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 and 17, bank 30 and 19; the five survivors are proved equivalent in functional mode, top 102 on the assumption that a bank gets at most one fill for each fill credit, which the top's fill stage keeps by the reading of its RTL in mutants-7 (not proved) | bank-signoff-4, mutants-3, mutants-8 |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 and 17, bank 30 and 19; the five survivors are proved equivalent in functional mode, top 102 on the assumption of one fill for each fill credit at the bank, which a proof of the fill stage gives (fill-credit-1; the two proofs assume each other's asserts on register outputs, an argument not checked by a tool) | bank-signoff-4, mutants-3, mutants-8, fill-credit-1 |
 | equivalence | final netlist equal to synthesized and RTL | bank passes; top passed on the first pass | bank-signoff-4, top-signoff-3 |
 
 ## RTL freeze
@@ -209,8 +209,11 @@ Open:
 - Flat timing, skew across the hierarchy, boundary skew and the IR split wait
   for the top's rebuild.
 - Top mutant 102's proof assumes at most one fill for each fill credit at
-  the bank's fill port. The top's fill stage keeps that rule by a reading of
-  its RTL (runs/mutants-7.rst), which no proof or assertion checks.
+  the bank's fill port, and the fill stage's proof (runs/fill-credit-1.rst)
+  assumes the bank's one credit for each fill. Each assumption is the other
+  proof's assert on register outputs, and the argument that the pair is
+  sound was not checked by a tool. The top's wiring between the two is
+  matched as text, not elaborated.
 - The production ECO's electrical check: the four register-file
   clock-balance buffers (`macro_delay_*`) drive their clock pins at 161.8 to
   164.1 ps at the slow corner against the prod's 140 ps; the timer counts
