@@ -42,33 +42,38 @@ the pending row of an earlier base's setup miss still stood on its slack
 check, a row now removed. Its electrical check stays open on the four
 register-file clock-balance buffers of the frozen clock tree (161.8 to 164.1
 ps against 140), which the timer counts as data pins, and grid and ir are the
-base's 'tool:' rows. The bank's current build, bank-route-18 (BUFx8
+base's 'tool:' rows. The bank's current build, bank-route-19 (BUFx8
 register-file clock chains, hold swaps under 8 ps, a fresh global route after
-the hold repair), took 5 h 8 min to route and left one M3 short, which a
-recorded edit of that net's wire mends (route-fix-1). With its 9 routed slew
-misses left to Vt swaps, 2 pins stayed over 200 ps: sign-off failed its
-electrical check while routing, DRC, LVS and slack (setup +10.2 ps, hold
-+8.8 ps) passed (bank-signoff-14, 17 checks and then stopped). The routed
-repair with buffers and a second route of the whole block is therefore on,
-and has no record yet. The table's bank rows stay bank-route-16's, the last
-bank build with a whole sign-off run. The top has been rebuilt on the new bank to global
+the hold repair), repeats bank-route-18 exactly: 21 rounds of detailed route
+(2 h 2 min at 12 threads on the present machine) leave one M3 short, which a
+recorded edit of that net's wire mends (route-fix-1). Its routed repair
+inserted 9 buffers and routed the block again, clean after nine rounds, and
+Vt swaps followed. bank-signoff-15, not seen to its end, read setup +14.3
+ps and hold +8.7 ps, and its electrical check failed on one pin, hold9875/A at 219.9 ps
+against 200, a hold buffer on the input net of fill_index[2], which only the
+port drives (see `signoff/pending`). The table's bank rows stay
+bank-route-16's where bank-signoff-15 is not named. The top has been rebuilt on the new bank to global
 route (top-grt-17): its tree step now repairs hold in a command of its own,
 and global route left no overflow, hold +6 ps and setup -11 ps (against -47
 ps and 3.5 hours of global route on top-grt-15), and its detailed route
 left no violation after six rounds in 48 minutes (top-route-9). It has not
 been signed off; the figures marked first pass come from top-route-8 and
-top-signoff-3 on the earlier bank. Its grid and clock tree were tried as well (top-fp-1,
+top-signoff-3 on the earlier bank. On the changed RTL and the current bank,
+the top is placed with its AXI pins in name order, so that its placement
+repeats (top-place-17: 54,680 cells, setup 0.0 ps and hold -68 ps with ideal
+clocks), and its tree step ended at setup -46 ps and hold +10 ps (top-cts-6); its global
+route and the later stages had not ended when this was written. Its grid and clock tree were tried as well (top-fp-1,
 ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +11.0 ps (passes, with the 4 to 6 ps that flat timing loses in a block kept) | bank-signoff-13, bank-route-16 |
-| hold, bank | met at every corner | passes at every corner, worst +4.1 ps at the fast corner (the low end of the 4 to 6 ps that flat timing loses in a block) | bank-signoff-13 |
-| routing, bank | no violation | none after fourteen rounds of one detailed route, sign-off routing passes | bank-route-16, bank-signoff-13 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +14.3 ps on the current build (passes, with the 4 to 6 ps that flat timing loses in a block kept); +11.0 ps on bank-route-16 | bank-signoff-15, bank-signoff-13 |
+| hold, bank | met at every corner | passes at every corner, worst +8.7 ps at the fast corner on the current build (+4.1 ps on bank-route-16) | bank-signoff-15, bank-signoff-13 |
+| routing, bank | no violation | current build: one short after 21 rounds, mended by a recorded wire edit, and the routed repair's second route clean after nine rounds by the router's count (sign-off's routing check not yet read); bank-route-16 clean after fourteen rounds, sign-off routing passes | bank-route-19, bank-signoff-15, bank-route-16, bank-signoff-13 |
 | DRC and LVS, bank | clean | both pass | bank-signoff-13 |
-| slew, bank | 200 ps | no pin over at any corner (passes), global route repairing to 110 ps and splitting 73 nets of many loads into load groups; on the current build with its routed misses left to Vt swaps, 238.3 and 219.9 ps on two pins at the slow corner (fails) | bank-signoff-13, bank-route-16, bank-signoff-14 |
+| slew, bank | 200 ps | current build: one pin over, hold9875/A at 219.9 ps at the slow corner, on a net that only the input port fill_index[2] drives (fails); bank-route-16 had no pin over at any corner, global route repairing to 110 ps and splitting 73 nets of many loads into load groups | bank-signoff-15, bank-signoff-13, bank-route-16 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`; it passes once a layer lies above the M5 pin straps, grid-probe-1); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
 | bank skew | at most 80 ps | 63.2 ps slow, 49.7 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r18 |
@@ -173,31 +178,26 @@ Open:
   floorplan is not measured.
 - The bank's hold margin: +4.1 ps at the fast corner, the low end of the 4
   to 6 ps that flat timing loses inside a block (bank-signoff-13).
-- The bank's rebuild with BUFx8 register-file clock chains, hold swaps under
-  8 ps and a fresh global route after the hold repair reached global route
-  with setup +17 ps, hold +6 ps and no overflow. Its detailed route ran to
-  its cap of 21 rounds in 5 h 8 min and left one short of a clock-gate
-  output to VSS (runs/bank-route-18.rst). A second detailed route on the
-  routed database routed every net again and stopped on pins without
-  access point (DRT-1231), so the stage after the route now mends each
-  marker by a recorded edit of one net's wire and checks a window round it
-  with the router's checker (route-fix-1); sign-off's routing and drc pass
-  on the mended wire. The mended clock wire keeps M3's spacing but lies
-  3 nm inside its non-default rule's 36 nm from a VSS pad. The routed
-  repair left 2 pins over the 200 ps limit with Vt swaps alone
-  (bank-signoff-14); its repair with buffers and second route of the whole
-  block was started and has no record; a stage after it mends the markers
-  that it leaves in the same way, and stops on any marker without a
-  recorded mend. The bank figures above are bank-route-16's.
+- The bank's current build (BUFx8 register-file clock chains, hold swaps
+  under 8 ps, a fresh global route after the hold repair) leaves one short
+  after its detailed route, which a recorded edit of one net's wire mends
+  (route-fix-1, applied unchanged in bank-route-19); the mended clock wire
+  keeps M3's spacing but lies 3 nm inside its non-default rule's 36 nm from
+  a VSS pad. Its routed repair with buffers and a second route of the whole
+  block took the routed slew misses from 9 pins to 1, and that one,
+  hold9875/A at 219.9 ps against 200, sits on a net that only the input port
+  fill_index[2] drives, which no repair on the routed database changes
+  (bank-signoff-15). A buffer at the port before the detailed route would
+  mend it and has not been made.
 - The top's routed database now gets the bank's last repair (Vt swaps on
   failing setup and hold paths and on slew misses, every wire kept) before
   its final step; that stage has not run yet.
 - The top: the register-path change after freeze (dafaa0b) and the bank's
   new clock chains and global route need a new build of both levels, which
-  is under way and has not reached a routed top. It was placed again on
-  bank-route-18's abstract with the same figures as top-place-15
-  (top-place-16); its tree step waits for the bank's views after the second
-  route. On the frozen RTL its tree step now repairs hold in a
+  is under way and has not reached a routed top. Its placement on the
+  current bank's abstract repeats since its AXI pins are ordered by name
+  (top-place-17), and its tree step (top-cts-6) ended at setup -46 ps and hold +10 ps on
+  the views of bank-signoff-15's database. On the frozen RTL its tree step now repairs hold in a
   command of its own (runs/top-cts-probe-1.rst: the port registers need
   about 64 ps from a port at the fast corner, since the 5% derates apply to
   the clock paths that they do not share with the port budgets' reference
