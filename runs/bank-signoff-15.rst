@@ -49,14 +49,21 @@ grid         OPEN (tool)      OPEN (tool), the same 2,000 pins on each net
             fail slew/func/SS: 1 pins over; worst hold9875/A 0.2199 ns (at most 0.2)
             fail slew/shift/SS: 1 pins over; worst hold9875/A 0.2199 ns (at most 0.2)
 
-The run was still going when this record was written, 40 minutes in at
-``-j 8`` beside the top's tree step and global route. By then 18 checks had
-ended: lock, placement, size, structure, design, parasitics, slack,
-corners, lvs, equiv, crossings, exceptions, clocks, constrained, sdc and
-macros passed, grid stayed open on its 'tool:' row and electrical failed.
-routing, drc, the bench, coverage, the mutants, gate-level simulation,
-power, ir and the layout checks had not printed a verdict, so the run has
-no overall verdict here and wrote no row to ``runs/signoff.csv``.
+The run was still going when this record was written, 50 minutes in at
+``-j 8`` beside the top's tree step and global route. By then 26 checks had
+a verdict. lock, placement, size, structure, design, parasitics, slack,
+corners, lvs, equiv, crossings, exceptions, clocks, constrained, sdc,
+macros, coverage, bench, rtl, drc, routing, gatesim and power passed, grid
+and ir stayed open on their 'tool:' rows, and electrical failed::
+
+    PASS  coverage     3 of 3 items passed, 2653 s
+    PASS  bench        15 of 15 items passed, 2666 s
+    PASS  drc          3 of 3 items passed, 2701 s
+    PASS  routing      6 of 6 items passed, 2718 s
+    PASS  gatesim      24 of 24 items passed, 3026 s
+
+The mutants had not printed a verdict, so the run has no overall verdict
+here and wrote no row to ``runs/signoff.csv``.
 
 Cause of the last miss
 ----------------------

@@ -48,8 +48,10 @@ the hold repair), repeats bank-route-18 exactly: 21 rounds of detailed route
 (2 h 2 min at 12 threads on the present machine) leave one M3 short, which a
 recorded edit of that net's wire mends (route-fix-1). Its routed repair
 inserted 9 buffers and routed the block again, clean after nine rounds, and
-Vt swaps followed. bank-signoff-15, not seen to its end, read setup +14.3
-ps and hold +8.7 ps, and its electrical check failed on one pin, hold9875/A at 219.9 ps
+Vt swaps followed. bank-signoff-15, not seen to its end, passed 23 checks
+(routing, DRC, LVS, slack, the bench and coverage among them) with setup
++14.3 ps and hold +8.7 ps, kept grid and ir open as 'tool:' rows, and its
+electrical check failed on one pin, hold9875/A at 219.9 ps
 against 200, a hold buffer on the input net of fill_index[2], which only the
 port drives (see `signoff/pending`). The table's bank rows stay
 bank-route-16's where bank-signoff-15 is not named. The top has been rebuilt on the new bank to global
@@ -71,7 +73,7 @@ ir-grid-1, top-clock-1c).
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
 | core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +14.3 ps on the current build (passes, with the 4 to 6 ps that flat timing loses in a block kept); +11.0 ps on bank-route-16 | bank-signoff-15, bank-signoff-13 |
 | hold, bank | met at every corner | passes at every corner, worst +8.7 ps at the fast corner on the current build (+4.1 ps on bank-route-16) | bank-signoff-15, bank-signoff-13 |
-| routing, bank | no violation | current build: one short after 21 rounds, mended by a recorded wire edit, and the routed repair's second route clean after nine rounds by the router's count (sign-off's routing check not yet read); bank-route-16 clean after fourteen rounds, sign-off routing passes | bank-route-19, bank-signoff-15, bank-route-16, bank-signoff-13 |
+| routing, bank | no violation | current build: one short after 21 rounds, mended by a recorded wire edit, and the routed repair's second route clean after nine rounds; sign-off routing and DRC pass; bank-route-16 clean after fourteen rounds | bank-route-19, bank-signoff-15, bank-route-16 |
 | DRC and LVS, bank | clean | both pass | bank-signoff-13 |
 | slew, bank | 200 ps | current build: one pin over, hold9875/A at 219.9 ps at the slow corner, on a net that only the input port fill_index[2] drives (fails); bank-route-16 had no pin over at any corner, global route repairing to 110 ps and splitting 73 nets of many loads into load groups | bank-signoff-15, bank-signoff-13, bank-route-16 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
