@@ -2,7 +2,8 @@ bank-signoff-15: the bank after its routed repair and second route
 ==================================================================
 
 ``make bank-views bank-gds`` on bank-route-19's mended database, at commit
-6d514e6, then ``signoff run signoff/amo_bank.toml --record -j 8``. This is
+6d514e6, then ``signoff run signoff/amo_bank.toml --record -j 8``, which read
+SIGNOFF FAIL on the electrical check alone. This is
 the first build in which the routed repair inserts buffers and routes the
 whole block again (``BANK_ECO_REROUTE`` at 1).
 
@@ -49,21 +50,15 @@ grid         OPEN (tool)      OPEN (tool), the same 2,000 pins on each net
             fail slew/func/SS: 1 pins over; worst hold9875/A 0.2199 ns (at most 0.2)
             fail slew/shift/SS: 1 pins over; worst hold9875/A 0.2199 ns (at most 0.2)
 
-The run was still going when this record was written, 50 minutes in at
-``-j 8`` beside the top's tree step and global route. By then 26 checks had
-a verdict. lock, placement, size, structure, design, parasitics, slack,
-corners, lvs, equiv, crossings, exceptions, clocks, constrained, sdc,
-macros, coverage, bench, rtl, drc, routing, gatesim and power passed, grid
-and ir stayed open on their 'tool:' rows, and electrical failed::
+The whole run took 58 minutes at ``-j 8`` beside the top's tree step and
+global route, and wrote its figures to ``runs/signoff.csv``::
 
     PASS  coverage     3 of 3 items passed, 2653 s
     PASS  bench        15 of 15 items passed, 2666 s
     PASS  drc          3 of 3 items passed, 2701 s
     PASS  routing      6 of 6 items passed, 2718 s
-    PASS  gatesim      24 of 24 items passed, 3026 s
-
-The mutants had not printed a verdict, so the run has no overall verdict
-here and wrote no row to ``runs/signoff.csv``.
+    PASS  mutants      2 of 2 items passed, 3468 s
+    SIGNOFF FAIL amo_bank (not signed off): 25 passed; failed: electrical; open: grid, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Cause of the last miss
 ----------------------
@@ -85,4 +80,4 @@ Not run
 
 The production ECO on this base and the bank's own metrics (``make
 metrics-bank``, the scan shift simulation) were not run before this record
-was written. The sign-off run above was not seen to its end.
+was written.

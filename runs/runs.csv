@@ -147,5 +147,5 @@ bank-route-19,2026-12-25,amo_bank,detailed route and mend (clean build; new mach
 top-place-17,2026-12-25,lyttelton_amo,placement (pin order by name),0.000,0.00,-0.068,,,7863.2,54680,68.9,6d514e6,two runs before the fix gave 64994 and 64093 cells (the AXI pins sorted by the timer's handles); after it two runs gave the same database at every step; global placement reverted to its snapshot at overflow 0.184 and placement's repair inserted 1880 buffers (12285 before)
 mutants-8,2026-12-25,lyttelton_amo,formal (top 102; split into 216 tasks),,,,,,,,,6d514e6,PROVED: 216 sby tasks PASS by induction at depth 1 (Yices; Z3 for three groups) in 2699 s at 2 processes; assumes scan_mode low and one fill per fill credit at the bank; --bad equality UNKNOWN (not proved) and a turned list assert FAIL from reset in 19 s
 fill-credit-1,2026-12-25,lyttelton_amo,formal (fill stage credit rule),,,,,,,,,30289bc,PASS by abc pdr in 1 s and by k-induction at depth 4 (yices) for all 8 banks; --bad (no credit check) FAIL at step 7; assumes the bank's one fill_credit pulse per fill (top_102's fill-group assert); top and bank wiring matched as text
-bank-signoff-15,2026-12-25,amo_bank,routed repair with second route; sign-off (not seen to its end),0.0143,0,0.0087,,0,6158.9,39422,57.8,6d514e6,routed repair: 9 buffers in 11 nets and a second route clean after 9 rounds (2 h 8 min at 12 threads); last repair 6 swaps; sign-off at -j 8: 23 checks PASS (routing drc lvs slack bench coverage gatesim among them); grid and ir OPEN (tool rows); electrical FAIL on hold9875/A 219.9 ps against 200 (input net of fill_index[2]); mutants not ended at the time of this record
+bank-signoff-15,2026-12-25,amo_bank,routed repair with second route; sign-off (whole; --record),0.0143,0,0.0087,,0,6158.9,39422,57.8,6d514e6,routed repair: 9 buffers in 11 nets and a second route clean after 9 rounds (2 h 8 min at 12 threads); last repair 6 swaps; SIGNOFF FAIL at -j 8 in 58 min: 25 passed (routing drc lvs slack bench coverage mutants gatesim among them); grid and ir OPEN (tool rows); electrical FAIL on hold9875/A 219.9 ps against 200 (input net of fill_index[2])
 top-cts-6,2026-12-25,lyttelton_amo,tree step (top-place-17; bank-signoff-15 views),-0.046,-0.08,0.010,,,8763.3,62508,69.4,6d514e6,changed RTL (dafaa0b) on the current bank's final views; global route and later stages not ended at the time of this record

@@ -1,21 +1,21 @@
 name,figure,value
-amo_bank,bench_cycles,4937
+amo_bank,bench_cycles,4927
 amo_bank,bench_flits_per_cycle,1
 amo_bank,bench_hit_latency_cycles,11
 amo_bank,bench_one_bank_elements_per_cycle,1
-amo_bank,bench_scattered_flits_per_cycle,0.806
-amo_bank,cell_area_um2,6147.69
+amo_bank,bench_scattered_flits_per_cycle,0.808
+amo_bank,cell_area_um2,6158.91
 amo_bank,core_area_um2,13085.5
 amo_bank,die_area_um2,13591.6
 amo_bank,excepted_endpoints,0
 amo_bank,exceptions,2
-amo_bank,hold_slack_ns,0.004132
+amo_bank,hold_slack_ns,0.008674
 amo_bank,period_ns,1
-amo_bank,power_mw,54.9108
-amo_bank,setup_slack_ns,0.011035
+amo_bank,power_mw,54.9392
+amo_bank,setup_slack_ns,0.014277
 amo_bank,synth_cells,31193
 amo_bank,timed_endpoints,35290
-amo_bank,wire_length_um,279045
+amo_bank,wire_length_um,283892
 amo_bank-prod,bench_cycles,4937
 amo_bank-prod,bench_flits_per_cycle,1
 amo_bank-prod,bench_hit_latency_cycles,11

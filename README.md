@@ -48,10 +48,10 @@ the hold repair), repeats bank-route-18 exactly: 21 rounds of detailed route
 (2 h 2 min at 12 threads on the present machine) leave one M3 short, which a
 recorded edit of that net's wire mends (route-fix-1). Its routed repair
 inserted 9 buffers and routed the block again, clean after nine rounds, and
-Vt swaps followed. bank-signoff-15, not seen to its end, passed 23 checks
-(routing, DRC, LVS, slack, the bench and coverage among them) with setup
-+14.3 ps and hold +8.7 ps, kept grid and ir open as 'tool:' rows, and its
-electrical check failed on one pin, hold9875/A at 219.9 ps
+Vt swaps followed. bank-signoff-15 read SIGNOFF FAIL: 25 checks passed
+(routing, DRC, LVS, slack, the bench, coverage and the mutants among them)
+with setup +14.3 ps and hold +8.7 ps, grid and ir stayed open as 'tool:'
+rows, and its electrical check failed on one pin, hold9875/A at 219.9 ps
 against 200, a hold buffer on the input net of fill_index[2], which only the
 port drives (see `signoff/pending`). The table's bank rows stay
 bank-route-16's where bank-signoff-15 is not named. The top has been rebuilt on the new bank to global
