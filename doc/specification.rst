@@ -671,7 +671,8 @@ Bank floorplan
      - two columns against the west and east edges of the core, flush with
        its north edge, pin edges facing inward
    * - Signal pins
-     - south edge, M5, 2.6 tracks apart on average
+     - south edge, M5, between the two macro columns with 1 um clear of
+       each, 2.4 tracks apart on average
 
 The register files block M1 to M4 over their whole outline, so a net can cross
 one only on M5. In a row along the north edge (the first pass) they left
@@ -697,8 +698,12 @@ detailed placement, because the detailed placer takes every blockage as hard
 
 The bank has 1,000 signal pins on the south edge. Two tracks apart they filled
 96 um, and global route overflowed by 34 gcells within 8 um of the edge above
-the element and fill pins (run bank-fp-2). At 2.6 tracks apart they fill
-125 um of the 136 um edge, centred, in the order the spine carries them:
+the element and fill pins (run bank-fp-2). At 2.6 tracks apart they would
+fill 125 um of the 136 um edge and put 46 pins below the macro columns, whose
+M1 to M4 blockage leaves such a net only the 1.2 um under the operand macro to
+leave by (run bank-signoff-15). They therefore stand between the columns,
+1 um clear of each, as far apart as that span allows: 2.4 tracks, 115 um,
+centred, in the order the spine carries them:
 elements and credit, fill, clock, writeback, requests, retire, control and
 scan. Register groups that load together (a tag entry, a pending entry, a
 queue entry, the fill and writeback registers) are clock-gated, so they need

@@ -149,3 +149,4 @@ mutants-8,2026-12-25,lyttelton_amo,formal (top 102; split into 216 tasks),,,,,,,
 fill-credit-1,2026-12-25,lyttelton_amo,formal (fill stage credit rule),,,,,,,,,30289bc,PASS by abc pdr in 1 s and by k-induction at depth 4 (yices) for all 8 banks; --bad (no credit check) FAIL at step 7; assumes the bank's one fill_credit pulse per fill (top_102's fill-group assert); top and bank wiring matched as text
 bank-signoff-15,2026-12-25,amo_bank,routed repair with second route; sign-off (whole; --record),0.0143,0,0.0087,,0,6158.9,39422,57.8,6d514e6,routed repair: 9 buffers in 11 nets and a second route clean after 9 rounds (2 h 8 min at 12 threads); last repair 6 swaps; SIGNOFF FAIL at -j 8 in 58 min: 25 passed (routing drc lvs slack bench coverage mutants gatesim among them); grid and ir OPEN (tool rows); electrical FAIL on hold9875/A 219.9 ps against 200 (input net of fill_index[2])
 top-cts-6,2026-12-25,lyttelton_amo,tree step (top-place-17; bank-signoff-15 views),-0.046,-0.08,0.010,,,8763.3,62508,69.4,6d514e6,changed RTL (dafaa0b) on the current bank's final views; global route and later stages not ended at the time of this record
+bank-pins-1,2026-12-25,amo_bank,global route (probe: pins between the macro columns),0.024,0.00,0.010,0,,6110.6,38862,57.4,1b8dd6d,probe in a scratch build with the new floorplan.tcl: pins 2.4 tracks apart from x 11.353 um; no port net round a column (fill_index[2] guide 74.1 um half-perimeter on bank-route-19); detailed route stopped in round 2 (20655 after round 1); the top placed on its views converged (no GPL divergence); runs/bank-pins-1.rst

@@ -226,6 +226,31 @@ if {$failures == $before} {
   pass "pins on the south edge on M5, in the order $groups"
 }
 
+# pins between the macro columns: a pin below a macro leaves only by the rows under it (bank-signoff-15)
+set before $failures
+set under 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$box xMax] > [[$inst getBBox] xMin] && [$box xMin] < [[$inst getBBox] xMax]} {
+      incr under
+      if {$under <= 5} {
+        fail "pin [$bterm getName] at x [expr {double([$box xMin]) / $dbu}] um lies below the macro column of [$inst getName]"
+      }
+      break
+    }
+  }
+}
+if {$under > 5} {
+  fail "$under pins in all lie below a macro"
+}
+if {$failures == $before} {
+  pass "every signal pin between the macro columns"
+}
+
 # scan: no plain flop left, every scan enable on scan_en, and stitched chains from scan_in to scan_out
 set scan_flops {}
 foreach inst [$block getInsts] {

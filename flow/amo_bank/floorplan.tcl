@@ -94,11 +94,23 @@ if {[llength $ports] != [llength [$block getBTerms]]} {
   utl::error FLW 932 "[llength $ports] ports in the pin plan, [llength [$block getBTerms]] on the block"
 }
 
-# pins 2.6 M5 tracks apart on average, centred on the edge; at two tracks apart global route
-# overflowed over the first 8 um above the element and fill pins (bank-fp-2)
-set pin_step 2.6
+# Pins on M5 tracks, centred between the inner edges of the two macro columns with 1 um kept clear of
+# each, as far apart as that span allows and at most 2.6 tracks; at two tracks apart global route
+# overflowed over the first 8 um above the element and fill pins (bank-fp-2). At 2.6 tracks across the
+# whole edge, 46 pins lay under the macros, whose nets had only the 1.2 um below the operand macro to
+# leave by: the input net of fill_index[2] went round the west column, 130 um of wire for 15 um of
+# distance, and missed the transition limit at the slow corner (bank-signoff-15).
+set west_edge [expr {double([[[lindex $columns 1 0] getBBox] xMax]) / $dbu}]
+set east_edge [expr {double([[[lindex $columns 3 0] getBBox] xMin]) / $dbu}]
+set pin_clear 1.0
+set pin_room [expr {$east_edge - $west_edge - 2 * $pin_clear}]
+set pin_step [expr {min(2.6, floor(10 * $pin_room / ([llength $ports] * 0.048)) / 10)}]
+if {$pin_step < 2.2} {
+  utl::error FLW 934 "[llength $ports] pins need [format %.1f $pin_room] um between the macro columns at $pin_step tracks"
+}
 set pin_span [expr {[llength $ports] * $pin_step * 0.048}]
-set x [expr {$core_middle - $pin_span / 2}]
+set x [expr {($west_edge + $east_edge) / 2 - $pin_span / 2}]
+utl::info FLW 935 "pins [format %.2f $pin_step] M5 tracks apart from x [format %.3f $x] um, between the macro columns at [format %.3f $west_edge] and [format %.3f $east_edge] um"
 place_south_pins $ports M5 $x $pin_step
 
 # scan flops

@@ -126,7 +126,8 @@ pass of both levels to GDS with a whole sign-off run of each.
 Closed in closure so far:
 - The bank's floorplan: the register files stand in two edge columns on a
   137.916 x 98.55 um outline (13,592 um2, within the 13,600 um2 goal), the pins
-  2.6 tracks apart with the element group beside the tags, and global route
+  between the macro columns, 2.4 tracks apart, with the element group beside
+  the tags (bank-pins-1), and global route
   leaves no overflow; detailed route ends with no violation after nine rounds
   and sign-off's routing and lvs pass (bank-route-9, bank-signoff-4,
   runs/bank-fp-2.rst, runs/bank-route-9.rst).
