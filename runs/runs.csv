@@ -150,3 +150,5 @@ fill-credit-1,2026-12-25,lyttelton_amo,formal (fill stage credit rule),,,,,,,,,3
 bank-signoff-15,2026-12-25,amo_bank,routed repair with second route; sign-off (whole; --record),0.0143,0,0.0087,,0,6158.9,39422,57.8,6d514e6,routed repair: 9 buffers in 11 nets and a second route clean after 9 rounds (2 h 8 min at 12 threads); last repair 6 swaps; SIGNOFF FAIL at -j 8 in 58 min: 25 passed (routing drc lvs slack bench coverage mutants gatesim among them); grid and ir OPEN (tool rows); electrical FAIL on hold9875/A 219.9 ps against 200 (input net of fill_index[2])
 top-cts-6,2026-12-25,lyttelton_amo,tree step (top-place-17; bank-signoff-15 views),-0.046,-0.08,0.010,,,8763.3,62508,69.4,6d514e6,changed RTL (dafaa0b) on the current bank's final views; global route and later stages not ended at the time of this record
 bank-pins-1,2026-12-25,amo_bank,global route (probe: pins between the macro columns),0.024,0.00,0.010,0,,6110.6,38862,57.4,1b8dd6d,probe in a scratch build with the new floorplan.tcl: pins 2.4 tracks apart from x 11.353 um; no port net round a column (fill_index[2] guide 74.1 um half-perimeter on bank-route-19); detailed route stopped in round 2 (20655 after round 1); the top placed on its views converged (no GPL divergence); runs/bank-pins-1.rst
+top-grt-18,2026-12-25,lyttelton_amo,global route (top-cts-6; stopped),-0.229,-30.95,-0.160,0,,,,,1b8dd6d,17 extra rounds to remove overflow (none on top-grt-17); figures before repair on global-route parasitics; stopped in the slew repair when the bank's pin plan changed; runs/top-grt-18.rst
+top-place-18,2026-12-25,lyttelton_amo,placement (probe: bank-pins-1 views with a zero clock tree),-0.002,-0.01,-0.004,,,9409.4,65809,69.8,f844a16,scratch worktree; global placement converged at iteration 362; without the zero tree the repair stayed at -203.6 ps on 1258 bank inputs (placed views' clock-tree paths 547.8/3670.1 ps); runs/top-place-18.rst
