@@ -23,59 +23,56 @@ own logic; the other pictures are in `runs/`.
 
 Figures are from the runs named, at the commit given in `runs/runs.csv` and
 `runs/signoff.csv`; the register files have typical-only Liberty, so every
-timing figure that includes them is an estimate. Nothing is signed off. The
-bank's last build with a whole sign-off run is bank-route-16 (commit e17de1f): its global route
-repairs slew to 110 ps and splits nets of many loads, both the slow ones and
-those on setup paths under the repair's margin, into load groups before the
-detailed route, which then ended clean after fourteen rounds (2 h 3 min at 12
-threads); the last repair's Vt swaps took 14 cells. bank-signoff-13 judged it
-SIGNOFF OPEN: 26 checks pass (routing, DRC, LVS, slack, electrical, clocks,
-the bench, coverage, gate-level simulation, the mutants among them) and only
-grid and ir stay open as 'tool:' rows (OpenROAD's grid check joins the bank's
-via stacks only when a layer lies above its M5 pin straps,
-runs/grid-probe-1.rst). Setup meets by 11.0 ps and hold by 4.1 ps.
-The production ECO on that base needed Vt swaps alone (one cell resized,
-eco-prod-3, `runs/eco-amo_bank-prod.rst`). prod-signoff-2 passed 26 checks,
-among them frozen placement and the change goal, and every slack item (setup
-+11.0 ps, hold +1.8 ps at 10 ps of uncertainty); it read SIGNOFF FAIL because
-the pending row of an earlier base's setup miss still stood on its slack
-check, a row now removed. Its electrical check stays open on the four
-register-file clock-balance buffers of the frozen clock tree (161.8 to 164.1
-ps against 140), which the timer counts as data pins, and grid and ir are the
-base's 'tool:' rows. The bank's current build, bank-route-19 (BUFx8
-register-file clock chains, hold swaps under 8 ps, a fresh global route after
-the hold repair), repeats bank-route-18 exactly: 21 rounds of detailed route
-(2 h 2 min at 12 threads on the present machine) leave one M3 short, which a
-recorded edit of that net's wire mends (route-fix-1). Its routed repair
-inserted 9 buffers and routed the block again, clean after nine rounds, and
-Vt swaps followed. bank-signoff-15 read SIGNOFF FAIL: 25 checks passed
-(routing, DRC, LVS, slack, the bench, coverage and the mutants among them)
-with setup +14.3 ps and hold +8.7 ps, grid and ir stayed open as 'tool:'
-rows, and its electrical check failed on one pin, hold9875/A at 219.9 ps
-against 200, a hold buffer on the input net of fill_index[2], which only the
-port drives (see `signoff/pending`). The table's bank rows stay
-bank-route-16's where bank-signoff-15 is not named. The top has been rebuilt on the new bank to global
-route (top-grt-17): its tree step now repairs hold in a command of its own,
-and global route left no overflow, hold +6 ps and setup -11 ps (against -47
-ps and 3.5 hours of global route on top-grt-15), and its detailed route
-left no violation after six rounds in 48 minutes (top-route-9). It has not
-been signed off; the figures marked first pass come from top-route-8 and
-top-signoff-3 on the earlier bank. On the changed RTL and the current bank,
-the top is placed with its AXI pins in name order, so that its placement
-repeats (top-place-17: 54,680 cells, setup 0.0 ps and hold -68 ps with ideal
-clocks), and its tree step ended at setup -46 ps and hold +10 ps (top-cts-6); its global
-route and the later stages had not ended when this was written. Its grid and clock tree were tried as well (top-fp-1,
-ir-grid-1, top-clock-1c).
+timing figure that includes them is an estimate. Nothing is signed off.
+
+The bank. Its last whole sign-off, bank-signoff-15 (build bank-route-19,
+commit 6d514e6), read SIGNOFF FAIL: 25 checks passed (routing, DRC, LVS,
+slack, the bench, coverage and the mutants among them) with setup +14.3 ps
+and hold +8.7 ps, grid and ir stayed open as 'tool:' rows, and its electrical
+check failed on one pin, hold9875/A at 219.9 ps against 200. That pin's net
+came from fill_index[2], whose pin stood below the operand register file, and
+went round the whole west macro column (bank-pins-1). The pins now stand
+between the macro columns, 2.4 tracks apart. The bank's build on that pin
+plan, bank-route-20, routed clean after ten rounds (1 h 38 min at 12 threads), and its routed
+repair's second route clean after eight; the last repair swapped 6 cells. A
+run of sign-off's parasitics, slack and electrical checks alone
+(bank-signoff-16) passed slack, setup +11.8 ps and hold +7.5 ps, and found 4
+pins over 200 ps at every corner: the port retire_valid (270.9 ps at the slow
+corner), whose port buffer stands 50 um from it, and three loads of two long
+nets of few loads (head_tag[21], head_tag[8]), which the routed repair did
+not buffer because its repair ran on wire-load estimates. It has no whole
+sign-off run yet. bank-route-16
+(commit e17de1f) is the last build whose sign-off (bank-signoff-13) left only
+the grid and ir 'tool:' rows open, with setup +11.0 ps and hold +4.1 ps; its
+production ECO needed Vt swaps alone (eco-prod-3), and prod-signoff-2 passed
+26 checks, its electrical check open on the four register-file clock-balance
+buffers of the frozen clock tree (161.8 to 164.1 ps against 140), which the
+timer counts as data pins. The table's bank rows stay bank-route-16's where
+no later run is named.
+
+The top. No routed top holds the changed RTL (dafaa0b). On the frozen RTL and
+an earlier bank the top reached global route without overflow, hold +6 ps and
+setup -11 ps (top-grt-17), and a detailed route with no violation after six
+rounds in 48 minutes (top-route-9); it has not been signed off, and the
+figures marked first pass come from top-route-8 and top-signoff-3. On the
+changed RTL, the placement on bank-route-19's views stopped on a divergence
+(top-place-17), and global route on it needed 17 extra rounds against
+overflow and read -229 ps and -160 ps before repair (top-grt-18, stopped).
+Placed on the new bank's placed views, whose clock-tree paths are now zero
+(the model writer had followed the untreed clock net), the top's global
+placement converges and its placement ends at setup -2 ps and hold -4 ps with
+ideal clocks (top-place-18, a probe in a scratch build). Its grid and clock
+tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | outline, bank | at most 13,600 um2 | 137.916 x 98.55 um, 13,591.6 um2 (passes) | bank-signoff-4 |
 | outline, top | at most 180,000 um2 | 591.84 x 289.44 um, 171,302 um2 with the 90 um spine (floorplan trial) | top-fp-1 |
-| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +14.3 ps on the current build (passes, with the 4 to 6 ps that flat timing loses in a block kept); +11.0 ps on bank-route-16 | bank-signoff-15, bank-signoff-13 |
-| hold, bank | met at every corner | passes at every corner, worst +8.7 ps at the fast corner on the current build (+4.1 ps on bank-route-16) | bank-signoff-15, bank-signoff-13 |
-| routing, bank | no violation | current build: one short after 21 rounds, mended by a recorded wire edit, and the routed repair's second route clean after nine rounds; sign-off routing and DRC pass; bank-route-16 clean after fourteen rounds | bank-route-19, bank-signoff-15, bank-route-16 |
+| core clock, bank | 1.0 GHz | sign-off, slow corner: WNS +11.8 ps on the current build, bank-route-20 (slack check alone); +14.3 ps on bank-route-19 and +11.0 ps on bank-route-16, whole runs (passes, with the 4 to 6 ps that flat timing loses in a block kept) | bank-signoff-16, bank-signoff-15, bank-signoff-13 |
+| hold, bank | met at every corner | passes at every corner: worst +7.5 ps at the fast corner on the current build (slack check alone), +8.7 ps on bank-route-19, +4.1 ps on bank-route-16 | bank-signoff-16, bank-signoff-15, bank-signoff-13 |
+| routing, bank | no violation | current build: detailed route clean after ten rounds and the routed repair's second route clean after eight (sign-off's routing check not run on it); bank-route-19: one short mended by a recorded wire edit, sign-off routing and DRC pass | bank-route-20, bank-route-19, bank-signoff-15 |
 | DRC and LVS, bank | clean | both pass | bank-signoff-13 |
-| slew, bank | 200 ps | current build: one pin over, hold9875/A at 219.9 ps at the slow corner, on a net that only the input port fill_index[2] drives (fails); bank-route-16 had no pin over at any corner, global route repairing to 110 ps and splitting 73 nets of many loads into load groups | bank-signoff-15, bank-signoff-13, bank-route-16 |
+| slew, bank | 200 ps | current build: 4 pins over at every corner, worst retire_valid 270.9 ps at the slow corner (fails); bank-route-19: one pin, hold9875/A at 219.9 ps (fails); bank-route-16 had no pin over at any corner | bank-signoff-16, bank-signoff-15, bank-signoff-13 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`; it passes once a layer lies above the M5 pin straps, grid-probe-1); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
 | bank skew | at most 80 ps | 63.2 ps slow, 49.7 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r18 |
@@ -181,26 +178,28 @@ Open:
   floorplan is not measured.
 - The bank's hold margin: +4.1 ps at the fast corner, the low end of the 4
   to 6 ps that flat timing loses inside a block (bank-signoff-13).
-- The bank's current build (BUFx8 register-file clock chains, hold swaps
-  under 8 ps, a fresh global route after the hold repair) leaves one short
-  after its detailed route, which a recorded edit of one net's wire mends
-  (route-fix-1, applied unchanged in bank-route-19); the mended clock wire
-  keeps M3's spacing but lies 3 nm inside its non-default rule's 36 nm from
-  a VSS pad. Its routed repair with buffers and a second route of the whole
-  block took the routed slew misses from 9 pins to 1, and that one,
-  hold9875/A at 219.9 ps against 200, sits on a net that only the input port
-  fill_index[2] drives, which no repair on the routed database changes
-  (bank-signoff-15). A buffer at the port before the detailed route would
-  mend it and has not been made.
+- The bank's slew miss at hold9875/A (bank-signoff-15): its pin stood
+  below the operand register file and its net went round the west macro
+  column; the pins now stand between the columns (bank-pins-1, with a
+  floorplan check that fails on a pin below a column). The bank's build on
+  that plan (bank-route-20) no longer has that miss, but four other pins are
+  over 200 ps at every corner (bank-signoff-16, see `signoff/pending`): the
+  port retire_valid, whose port buffer stands 50 um from it, and three
+  loads of two long nets of few loads, which the routed repair
+  (`flow/eco/base_route.tcl`) did not buffer because its `repair_design`
+  ran on wire-load estimates (EST-0027). It has not been signed off whole.
+  The recorded wire edit of bank-route-18's short (route-fix-1) stays in
+  `flow/amo_bank/route_mends.tcl`, where the mend stage finds no marker of
+  it on the new route.
 - The top's routed database now gets the bank's last repair (Vt swaps on
   failing setup and hold paths and on slew misses, every wire kept) before
   its final step; that stage has not run yet.
 - The top: the register-path change after freeze (dafaa0b) and the bank's
-  new clock chains and global route need a new build of both levels, which
-  is under way and has not reached a routed top. Its placement on the
-  current bank's abstract repeats since its AXI pins are ordered by name
-  (top-place-17), and its tree step (top-cts-6) ended at setup -46 ps and hold +10 ps on
-  the views of bank-signoff-15's database. On the frozen RTL its tree step now repairs hold in a
+  new pin plan need a new build of the top from its floorplan, which has
+  not been run past placement. Its placement on the new bank's placed
+  views converges (top-place-18, a probe in a scratch build, at setup
+  -2 ps and hold -4 ps with ideal clocks), now that those views carry a
+  zero clock tree. On the frozen RTL its tree step repairs hold in a
   command of its own (runs/top-cts-probe-1.rst: the port registers need
   about 64 ps from a port at the fast corner, since the 5% derates apply to
   the clock paths that they do not share with the port budgets' reference
