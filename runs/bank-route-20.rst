@@ -75,11 +75,26 @@ saw 6 violations where the timer, on the extracted wires, counted 11 pins
 over after the split; it did not buffer these long wires of few loads, and
 the split applies only to nets of more than 12 loads.
 
+Project measurements
+--------------------
+
+``make metrics-bank`` and ``make scan-shift-bank`` on the final database and
+netlist (called metrics-r20 here)::
+
+    pass: utilization 53.4% (target 52% within 5 points)
+    pass: SLVT 11.5% of logic cells (at most 25%)
+    pass: hold buffers 3.83% of standard-cell area (under 8%)
+    pass: block: skew 65.4 ps (at most 80) over 8296 sinks, insertion 309.8 ps at g_data[2].u_data.u_macro/wclk to 375.2 ps at u_pending.entry[327]$_DFF_P_/CLK
+    pass: block: skew 37.9 ps (at most 80) over 8296 sinks, insertion 175.1 ps at g_data[2].u_data.u_macro/wclk to 213.1 ps at u_pending.g_list[43].last[5]$_DFF_P_/CLK
+    SCAN-SHIFT PASS: 8 chains shift 1100 cycles of a pseudo-random pattern
+
+(slow corner first, then fast; every chain of 1,035 or 1,036 flops compared
+65 bits with no mismatch).
+
 Not done
 --------
 
-* The whole sign-off of this build, its metrics (skew, utilization, SLVT
-  share, hold-buffer area) and its scan shift have not been run.
+* The whole sign-off of this build has not been run.
 * The four slew misses are not mended; a mend needs the routed repair to
   see the extracted wires, or the port buffer held at its port, and a
   second route of the block (about 1.5 h).

@@ -154,3 +154,4 @@ top-grt-18,2026-12-25,lyttelton_amo,global route (top-cts-6; stopped),-0.229,-30
 top-place-18,2026-12-25,lyttelton_amo,placement (probe: bank-pins-1 views with a zero clock tree),-0.002,-0.01,-0.004,,,9409.4,65809,69.8,f844a16,scratch worktree; global placement converged at iteration 362; without the zero tree the repair stayed at -203.6 ps on 1258 bank inputs (placed views' clock-tree paths 547.8/3670.1 ps); runs/top-place-18.rst
 bank-route-20,2026-12-25,amo_bank,synthesis to GDS (pins between the macro columns),0.012,0.00,0.008,0,0,6111.1,38867,57.4,f844a16,detailed route clean after 10 rounds (1 h 38 min at 12 threads); routed repair 5 changes and a second route clean after 8 rounds (1 h 26 min); last repair 6 Vt swaps; views.tcl as at c42e20a; runs/bank-route-20.rst
 bank-signoff-16,2026-12-25,amo_bank,sign-off (parasitics; slack; electrical only; not recorded),0.0118,0,0.0075,,,6111.1,38867,,c42e20a,slack PASS; parasitics PASS; electrical OPEN on its pending row: 4 pins over 200 ps at every corner in both modes (retire_valid 270.9 ps; place6913/A 238.8; wire11921/A 237.4; grt_split_0_012277/A 231.0 at the slow corner); runs/bank-route-20.rst
+metrics-r20,2026-12-26,amo_bank,project measurements and scan shift (bank-route-20),,,,,,6111.1,38867,53.4,78642d5,make metrics-bank PASS: skew 65.4 ps slow and 37.9 ps fast; utilization 53.4%; SLVT 11.5% of logic cells; hold buffers 3.83% of cell area; make scan-shift-bank PASS on 8 chains; runs/bank-route-20.rst

@@ -75,10 +75,10 @@ tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 | slew, bank | 200 ps | current build: 4 pins over at every corner, worst retire_valid 270.9 ps at the slow corner (fails); bank-route-19: one pin, hold9875/A at 219.9 ps (fails); bank-route-16 had no pin over at any corner | bank-signoff-16, bank-signoff-15, bank-signoff-13 |
 | clock slew, bank | 60 ps | passes at every corner in both modes, with each register file's clock pins on a buffer of their own; bank-route-11 read 63.8 ps on one pin at the typical corner | bank-signoff-8, bank-signoff-7 |
 | IR drop, bank | 1% | not computed: OpenROAD's grid analysis finds the supplies not in one piece on this floorplan (tool fault, see `signoff/pending`; it passes once a layer lies above the M5 pin straps, grid-probe-1); the same grid on the first pass's floorplan read 0.373% VDD and 0.462% VSS (trial) | bank-signoff-4, ir-grid-1 |
-| bank skew | at most 80 ps | 63.2 ps slow, 49.7 ps fast (passes), routed parasitics, register files' clock pins included | metrics-r18 |
-| hold-buffer area | under 8% of cell area | bank 3.84%; top 5.93% (first pass) | metrics-r18, top-route-8 |
-| bank utilization | 52% | 53.7% (standard cells over the core less macros and halos; target 52% within 5 points) | metrics-r18 |
-| SLVT share | at most 25% of cells | bank 15.5%, top 4.1% (first pass) | metrics-r18, top-route-8 |
+| bank skew | at most 80 ps | 65.4 ps slow, 37.9 ps fast on the current build (passes), routed parasitics, register files' clock pins included; 63.2 and 49.7 ps on bank-route-16 | metrics-r20, metrics-r18 |
+| hold-buffer area | under 8% of cell area | bank 3.83% on the current build (3.84% on bank-route-16); top 5.93% (first pass) | metrics-r20, metrics-r18, top-route-8 |
+| bank utilization | 52% | 53.4% on the current build (standard cells over the core less macros and halos; target 52% within 5 points); 53.7% on bank-route-16 | metrics-r20, metrics-r18 |
+| SLVT share | at most 25% of cells | bank 11.5% on the current build (15.5% on bank-route-16), top 4.1% (first pass) | metrics-r20, metrics-r18, top-route-8 |
 | bank cells | 26,000 planned | 31,193 at synthesis, 37,499 after the tree, 39,260 routed (logic cells) | bank-route-16 |
 | bank power | none | 54.9 mW on the sign-off workload | bank-signoff-13 |
 | core clock, top | 1.0 GHz | first pass, slow corner: WNS -329 ps over 2,122 of 22,685 endpoints (open); on the new bank, -11 ps at global route (not routed) | top-signoff-3, top-grt-17 |
@@ -90,7 +90,7 @@ tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 | boundary registers' skew | at most 25 ps | first pass: 280.9 ps slow, 204.2 ps fast (open); the new tree's top side 18 ps, the bank's boundary registers 34 ps (trial) | flat-timing-3, top-clock-1c |
 | flat timing across the hierarchy | met | first pass: slow setup -349.3 ps, hold -362.8 ps (open) | flat-timing-3 |
 | top's own cells | 17,000 planned | 37,507 at synthesis, 55,386 placed with scan (first pass) | top-route-8 |
-| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through bank-route-16's final netlist; top: 16 chains shift through the first pass's final netlists | metrics-r18, scan-shift-7 |
+| scan | eight chains a bank, 16 at the top | bank: 8 chains of 1,035 and 1,036 flops shift through the current build's final netlist (and bank-route-16's); top: 16 chains shift through the first pass's final netlists | metrics-r20, metrics-r18, scan-shift-7 |
 | throughput, hits spread across banks | at least 0.99 flit per cycle | 1.000 | testbench run test=workload |
 | throughput, scattered hits | none | 0.808 flit per cycle | testbench run test=scattered (signoff bench on dafaa0b's RTL) |
 | hit latency | at most 12 cycles | 11 | testbench run test=latency |
