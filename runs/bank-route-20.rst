@@ -91,6 +91,23 @@ netlist (called metrics-r20 here)::
 (slow corner first, then fast; every chain of 1,035 or 1,036 flops compared
 65 bits with no mismatch).
 
+Trials of the routed repair
+---------------------------
+
+Two copies of ``flow/eco/base_route.tcl``, stopped before the second route,
+on a copy of this build's routed database (``5_3_fix.odb``) in a scratch
+build folder:
+
+* with ``estimate_parasitics -placement`` before ``repair_design``, the
+  timer read 0 pins over on the estimates where it read 11 on the extracted
+  wires: placement estimates are shorter than these routed wires, so the
+  repair would see nothing;
+* with ``repair_design ... -max_wire_length 40`` (no estimate), the repair
+  inserted 1,188 buffers in 945 nets (1,190 changes, about 3% of the cells)
+  and still left 5 pins over on its own nets.
+
+Neither is a mend; the trial scripts were not kept.
+
 Not done
 --------
 
