@@ -136,9 +136,11 @@ bank-final: bank-eco
 bank-gds: bank-final
 	$(call stage,gds,$(BANK_STAMPS)/final $(BANK_COMMON),$(BANK_ORFS) do-gds)
 
-# one session a corner, since several corners loaded together give every view the slow clock-to-output
-bank-views: bank-final
-	$(call stage,views,$(BANK_STAMPS)/final $(BANK_COMMON) flow/amo_bank/views.tcl,\
+# one session a corner, since several corners loaded together give every view the slow clock-to-output;
+# after the placed bank's views, whose slow run writes the placed abstract to the same LEF, so that a run of
+# those views always brings this stage after it and the routed bank's abstract is the one left
+bank-views: bank-final bank-views-place
+	$(call stage,views,$(BANK_STAMPS)/final $(BANK_STAMPS)/views-place $(BANK_COMMON) flow/amo_bank/views.tcl,\
 	  for corner in slow fast typ; do \
 	    $(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/amo_bank/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner; \
 	  done)
