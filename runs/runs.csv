@@ -155,3 +155,4 @@ top-place-18,2026-12-25,lyttelton_amo,placement (probe: bank-pins-1 views with a
 bank-route-20,2026-12-25,amo_bank,synthesis to GDS (pins between the macro columns),0.012,0.00,0.008,0,0,6111.1,38867,57.4,f844a16,detailed route clean after 10 rounds (1 h 38 min at 12 threads); routed repair 5 changes and a second route clean after 8 rounds (1 h 26 min); last repair 6 Vt swaps; views.tcl as at c42e20a; runs/bank-route-20.rst
 bank-signoff-16,2026-12-25,amo_bank,sign-off (parasitics; slack; electrical only; not recorded),0.0118,0,0.0075,,,6111.1,38867,,c42e20a,slack PASS; parasitics PASS; electrical OPEN on its pending row: 4 pins over 200 ps at every corner in both modes (retire_valid 270.9 ps; place6913/A 238.8; wire11921/A 237.4; grt_split_0_012277/A 231.0 at the slow corner); runs/bank-route-20.rst
 metrics-r20,2026-12-26,amo_bank,project measurements and scan shift (bank-route-20),,,,,,6111.1,38867,53.4,78642d5,make metrics-bank PASS: skew 65.4 ps slow and 37.9 ps fast; utilization 53.4%; SLVT 11.5% of logic cells; hold buffers 3.83% of cell area; make scan-shift-bank PASS on 8 chains; runs/bank-route-20.rst
+top-place-19,2026-12-26,lyttelton_amo,placement (bank-route-20 abstract; placed views with a zero clock tree),-0.023,-0.03,-0.004,,,9110.8,63659,69.6,acc8e66,global placement converged at iteration 376; setup repair left in_ready at -20 ps (1 endpoint); ideal clocks; runs/top-place-19.rst

@@ -61,7 +61,9 @@ overflow and read -229 ps and -160 ps before repair (top-grt-18, stopped).
 Placed on the new bank's placed views, whose clock-tree paths are now zero
 (the model writer had followed the untreed clock net), the top's global
 placement converges and its placement ends at setup -2 ps and hold -4 ps with
-ideal clocks (top-place-18, a probe in a scratch build). Its grid and clock
+ideal clocks (top-place-18, a probe in a scratch build); in the project's
+build, on bank-route-20's abstract, it ends at setup -23 ps on the output
+in_ready alone and hold -4 ps (top-place-19). Its grid and clock
 tree were tried as well (top-fp-1, ir-grid-1, top-clock-1c).
 
 | target | limit | measured | run |
@@ -196,10 +198,9 @@ Open:
   its final step; that stage has not run yet.
 - The top: the register-path change after freeze (dafaa0b) and the bank's
   new pin plan need a new build of the top from its floorplan, which has
-  not been run past placement. Its placement on the new bank's placed
-  views converges (top-place-18, a probe in a scratch build, at setup
-  -2 ps and hold -4 ps with ideal clocks), now that those views carry a
-  zero clock tree. On the frozen RTL its tree step repairs hold in a
+  not been run past placement. Its placement on the new bank converges now
+  that the placed bank's views carry a zero clock tree (top-place-19: setup
+  -23 ps on in_ready alone and hold -4 ps with ideal clocks). On the frozen RTL its tree step repairs hold in a
   command of its own (runs/top-cts-probe-1.rst: the port registers need
   about 64 ps from a port at the fast corner, since the 5% derates apply to
   the clock paths that they do not share with the port budgets' reference
